@@ -6,9 +6,11 @@ picked by a list of 32-bit indices that the unit reads from shared memory. Work 
 credit-based command link, data arrives as 64-byte L1 response beats, and the unit writes shared memory
 64 bytes at a time and reports the bytes it has written to a transaction barrier.
 
-Every port is synchronous to ``clk``. Every input is captured in a register at its pin, and every
-output leaves from a register, except ``l1_rsp_ready``, which is a registered admission decision and
-also leaves from a register. All handshakes are valid/ready: a transfer happens at a rising edge of
+Every port is synchronous to ``clk``. Every output leaves from a register, ``l1_rsp_ready`` included,
+which is a registered admission decision. Every input is captured in a register at its pin, except the
+ready inputs of the unit's own requests (``smem_rd_req_ready``, ``smem_wr_ready``, ``l1_req_ready`` and
+``bar_ready``), which steer the output registers directly so that a request can move in every cycle.
+All handshakes are valid/ready: a transfer happens at a rising edge of
 ``clk`` at which both are 1. A sender holds valid and its payload stable until the transfer, and valid
 never waits for ready.
 
@@ -331,11 +333,15 @@ Shared-memory writes
 Each write carries one 64-byte word. The order of writes is free, and writes of different rows or
 descriptors to the same bytes land in an unspecified order. The testbench keeps destinations apart.
 
-While ``smem_wr_ready`` is 1 from a beat's transfer at edge 0 onwards, every write that carries bytes of
-that beat has ``smem_wr_valid`` at 1 from edge 8 at the latest, so its transfer happens at edge 9 at
-the latest. This is the 8-cycle rule. Admission (``l1_rsp_ready``) keeps it for every mix of merged,
-split and aligned traffic. While ``smem_wr_ready`` is 0 the staging buffer takes up to 128 words, and
-admission stops only when it is full.
+While ``smem_wr_ready`` is 1 from edge -4 to edge 9 around a beat's transfer at edge 0, every write
+that carries bytes of that beat has ``smem_wr_valid`` at 1 from edge 8 at the latest, so its transfer
+happens at edge 9 at the latest. This is the 8-cycle rule. The four edges before the transfer are there
+because admission is registered and sees ``smem_wr_ready`` through the input register, so a beat taken
+just after a stall ends was admitted under the stall's rule. Admission (``l1_rsp_ready``) keeps the
+rule for every mix of merged, split and aligned traffic. While ``smem_wr_ready`` is 0 the staging
+buffer takes up to 128 words, and admission stops only when it is full. When the stall ends, admission
+holds off new beats until the words buffered during the stall have drained far enough for the rule to
+hold again.
 
 With aligned traffic (rows of 128 bytes at 128-byte aligned sources and destinations, ``smem_wr_ready``
 at 1 and one L1 beat offered in every cycle), the unit accepts one beat in every cycle, and a group of

@@ -1,0 +1,188 @@
+module gcu_tracker (
+  input clk,
+  input reset,
+
+  output tag_available,
+  output [7:0] tag_next,
+  input tag_take,
+
+  input record_write,
+  input [7:0] record_write_tag,
+  input [63:0] record_write_data,
+
+  input record_read,
+  input [7:0] record_read_tag,
+  output [63:0] record_read_data,
+
+  input update_valid,
+  input [7:0] update_tag,
+  input [7:0] update_owner,
+  input [2:0] update_cost0,
+  input [2:0] update_cost1,
+  input [1:0] update_append,
+  input [7:0] update_tail0,
+  input [7:0] update_tail1,
+
+  input [7:0] walk_tag,
+  input walk_half,
+  output [7:0] walk_next,
+  output walk_more,
+
+  input [7:0] cost_tag,
+  input cost_half,
+  output [2:0] cost_value,
+
+  input pass_done,
+  input [7:0] pass_tag,
+  input pass_both
+);
+
+  // records, banked by tag bit 0
+  wire [63:0] bank_data [0:1];
+  reg read_bank;
+
+  gcu_sram_128x64 u_ram_bank0 (
+    .clk(clk),
+    .read_enable(record_read & !record_read_tag[0]),
+    .read_address(record_read_tag[7:1]),
+    .read_data(bank_data[0]),
+    .write_enable(record_write & !record_write_tag[0]),
+    .write_address(record_write_tag[7:1]),
+    .write_data(record_write_data),
+    .write_mask({64{1'b1}})
+  );
+
+  gcu_sram_128x64 u_ram_bank1 (
+    .clk(clk),
+    .read_enable(record_read & record_read_tag[0]),
+    .read_address(record_read_tag[7:1]),
+    .read_data(bank_data[1]),
+    .write_enable(record_write & record_write_tag[0]),
+    .write_address(record_write_tag[7:1]),
+    .write_data(record_write_data),
+    .write_mask({64{1'b1}})
+  );
+
+  always @(posedge clk) begin
+    if (record_read)
+      read_bank <= record_read_tag[0];
+  end
+
+  assign record_read_data = bank_data[read_bank];
+
+  // free tags: a two-level search over registered group summaries feeds a
+  // queue of four tags
+  reg [255:0] free;
+  reg [15:0] group_free;
+  reg [3:0] group_first [0:15];
+  reg [15:0] last_group;
+  reg [7:0] queue [0:3];
+  reg [2:0] queued;
+
+  wire [15:0] group_candidate = group_free & ~last_group;
+  reg [3:0] pick_group;
+  reg pick_found;
+
+  always @(*) begin
+    pick_found = 1'b0;
+    pick_group = 4'd0;
+    for (int g = 15; g >= 0; g = g - 1) begin
+      if (group_candidate[g]) begin
+        pick_found = 1'b1;
+        pick_group = g[3:0];
+      end
+    end
+  end
+
+  wire pick = pick_found & (queued <= 3'd2);
+  wire [7:0] pick_tag = {pick_group, group_first[pick_group]};
+
+  reg [3:0] first_in_group [0:15];
+
+  always @(*) begin
+    for (int g = 0; g < 16; g = g + 1) begin
+      first_in_group[g] = 4'd0;
+      for (int b = 15; b >= 0; b = b - 1) begin
+        if (free[16 * g + b])
+          first_in_group[g] = b[3:0];
+      end
+    end
+  end
+
+  assign tag_available = queued != 3'd0;
+  assign tag_next = queue[0];
+
+  wire [2:0] queued_after_take = queued - {2'd0, tag_take};
+
+  always @(posedge clk) begin
+    for (int g = 0; g < 16; g = g + 1) begin
+      group_free[g] <= !reset & (free[16 * g +: 16] != 16'd0);
+      group_first[g] <= first_in_group[g];
+      last_group[g] <= !reset & pick & pick_group == g[3:0];
+    end
+
+    for (int q = 0; q < 4; q = q + 1) begin
+      if (pick & queued_after_take == q[2:0])
+        queue[q] <= pick_tag;
+      else if (tag_take & q < 3)
+        queue[q] <= queue[q + 1];
+    end
+  end
+
+  // per-tag tables
+  reg [7:0] link [0:1][0:255];
+  reg [255:0] more [0:1];
+  reg [2:0] cost [0:1][0:255];
+  reg [255:0] done;
+
+  wire release_tag = pass_done & (!pass_both | done[pass_tag]);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      free <= {256{1'b1}};
+      queued <= 3'd0;
+      more[0] <= 256'd0;
+      more[1] <= 256'd0;
+      done <= 256'd0;
+    end else begin
+      if (pick)
+        free[pick_tag] <= 1'b0;
+      if (pass_done & release_tag)
+        free[pass_tag] <= 1'b1;
+      queued <= queued_after_take + {2'd0, pick};
+
+      if (pass_done)
+        done[pass_tag] <= !release_tag;
+
+      for (int h = 0; h < 2; h = h + 1) begin
+        if (pass_done & release_tag)
+          more[h][pass_tag] <= 1'b0;
+        if (update_valid & update_append[h])
+          more[h][h == 0 ? update_tail0 : update_tail1] <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (update_valid) begin
+      cost[0][update_owner] <= update_cost0;
+      cost[1][update_owner] <= update_cost1;
+      if (update_append[0])
+        link[0][update_tail0] <= update_tag;
+      if (update_append[1])
+        link[1][update_tail1] <= update_tag;
+    end
+  end
+
+  // lookups, with the update of the last commit forwarded
+  wire [7:0] walk_tail = walk_half ? update_tail1 : update_tail0;
+  wire walk_forward = update_valid & update_append[walk_half] & walk_tail == walk_tag;
+
+  assign walk_next = walk_forward ? update_tag : link[walk_half][walk_tag];
+  assign walk_more = walk_forward | more[walk_half][walk_tag];
+
+  wire cost_forward = update_valid & update_owner == cost_tag;
+
+  assign cost_value = cost_forward ? (cost_half ? update_cost1 : update_cost0) : cost[cost_half][cost_tag];
+
+endmodule
