@@ -339,7 +339,8 @@ happens at edge 9 at the latest. This is the 8-cycle rule. The four edges before
 because admission is registered and sees ``smem_wr_ready`` through the input register, so a beat taken
 just after a stall ends was admitted under the stall's rule. Admission (``l1_rsp_ready``) keeps the
 rule for every mix of merged, split and aligned traffic. While ``smem_wr_ready`` is 0 the staging
-buffer takes up to 128 words, and admission stops only when it is full. When the stall ends, admission
+buffer takes words until fewer than 3c + 2 of its 128 entries are free, where c is the highest
+outstanding cost, and only then does admission stop. When the stall ends, admission
 holds off new beats until the words buffered during the stall have drained far enough for the rule to
 hold again.
 

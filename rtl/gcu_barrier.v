@@ -66,7 +66,13 @@ module gcu_barrier (
   wire [2:0] chosen = turn + offset;
   wire launch = !bar_valid & found;
 
-  // accumulators
+  // one slot is written in a cycle, so the adder is shared; the remaining
+  // count of a posted slot is settled in the cycle after the post, the
+  // earliest in which the post can be accepted
+  wire [15:0] added = count[written_slot] + {9'd0, written_bytes};
+  wire [22:0] left = remaining[post_slot] - {7'd0, bar_bytes};
+  reg settle;
+
   always @(posedge clk) begin
     for (int s = 0; s < 8; s = s + 1) begin
       if (reset) begin
@@ -77,14 +83,14 @@ module gcu_barrier (
           remaining[s] <= start_bytes;
           address[s] <= start_bar_addr;
           report[s] <= start_error_report;
-        end else if (launch & chosen == s[2:0]) begin
-          remaining[s] <= remaining[s] - {7'd0, count[s]};
+        end else if (settle & post_slot == s[2:0]) begin
+          remaining[s] <= left;
         end
 
         if (launch & chosen == s[2:0])
           count[s] <= (written_valid & written_slot == s[2:0]) ? {9'd0, written_bytes} : 16'd0;
         else if (written_valid & written_slot == s[2:0])
-          count[s] <= count[s] + {9'd0, written_bytes};
+          count[s] <= added;
 
         if (start_valid & start_slot == s[2:0])
           error[s] <= 1'b0;
@@ -97,14 +103,17 @@ module gcu_barrier (
   end
 
   // post register
+  wire last = settle ? left == 23'd0 : post_last;
+
   always @(posedge clk) begin
     if (launch) begin
       bar_addr <= address[chosen];
       bar_bytes <= count[chosen];
       bar_err <= error[chosen];
       post_slot <= chosen;
-      post_last <= remaining[chosen] == {7'd0, count[chosen]};
     end
+    if (settle)
+      post_last <= left == 23'd0;
   end
 
   // 32,768 bytes held for a slot stops admission
@@ -120,11 +129,13 @@ module gcu_barrier (
     if (reset) begin
       bar_valid <= 1'b0;
       done_valid <= 1'b0;
+      settle <= 1'b0;
       turn <= 3'd0;
       barrier_hold <= 1'b0;
     end else begin
       bar_valid <= launch | (bar_valid & !bar_ready);
-      done_valid <= bar_valid & bar_ready & post_last;
+      done_valid <= bar_valid & bar_ready & last;
+      settle <= launch;
       if (launch)
         turn <= chosen + 3'd1;
       barrier_hold <= any_high;

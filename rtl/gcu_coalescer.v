@@ -68,9 +68,11 @@ module gcu_coalescer #(
   reg [1:0] queued;
 
   reg head_valid;
+  reg retry_valid;
+  wire stall;
   wire commit;
-  wire advance = !head_valid | commit;
-  wire pop = advance & (queued != 2'd0);
+  wire advance = !head_valid | !stall;
+  wire pop = advance & !retry_valid & (queued != 2'd0);
   wire push = seg_valid & seg_ready;
   wire [1:0] queued_next = queued + {1'b0, push} - {1'b0, pop};
 
@@ -132,33 +134,45 @@ module gcu_coalescer #(
   wire [6:0] keep_limit0 = zero_above ? 7'd64 : next_zero_from[6:0];
   wire [6:0] keep_limit1 = zero_above ? {next_zero_from[7], next_zero_from[5:0]} : 7'd0;
 
-  reg [2:0] head_slot;
-  reg [40:0] head_line;
-  reg head_oob;
-  reg head_merge;
-  reg [1:0] head_has;
-  reg [1:0] head_words0;
-  reg [1:0] head_words1;
-  reg [63:0] head_record;
+  localparam HEAD_BITS = 116;
+
+  wire [HEAD_BITS-1:0] prepared = {next_slot, next_line, next_oob, next_merge, next_has1, next_has0, next_words0, next_words1,
+    next_has0 & next_has1, keep_limit1, keep_limit0, word2, word1, word0, delta[1:0], next_xor[1:0], next_last, next_first, next_slot};
+  reg [HEAD_BITS-1:0] head_word;
+  reg [HEAD_BITS-1:0] retry_word;
+
+  wire [2:0] head_slot;
+  wire [40:0] head_line;
+  wire head_oob;
+  wire head_merge;
+  wire [1:0] head_has;
+  wire [1:0] head_words0;
+  wire [1:0] head_words1;
+  wire [63:0] head_record;
+
+  assign {head_slot, head_line, head_oob, head_merge, head_has, head_words0, head_words1, head_record} = head_word;
+
+  // the head moves on without waiting for the compare; a merge held back
+  // for admission goes to the retry register and is taken again next, so
+  // it may swap places with the segment behind it
+  wire retry = head_valid & !stall & any_held;
 
   always @(posedge clk) begin
-    if (advance) begin
-      head_slot <= next_slot;
-      head_line <= next_line;
-      head_oob <= next_oob;
-      head_merge <= next_merge;
-      head_has <= {next_has1, next_has0};
-      head_words0 <= next_words0;
-      head_words1 <= next_words1;
-      head_record <= {next_has0 & next_has1, keep_limit1, keep_limit0, word2, word1, word0, delta[1:0], next_xor[1:0], next_last, next_first, next_slot};
-    end
+    if (advance)
+      head_word <= retry_valid ? retry_word : prepared;
+    if (retry)
+      retry_word <= head_word;
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       head_valid <= 1'b0;
-    else if (advance)
-      head_valid <= queued != 2'd0;
+      retry_valid <= 1'b0;
+    end else begin
+      if (advance)
+        head_valid <= retry_valid | queued != 2'd0;
+      retry_valid <= retry | (retry_valid & !advance);
+    end
   end
 
   // line window
@@ -249,13 +263,15 @@ module gcu_coalescer #(
 
   wire any_match = mergeable & (match != {WINDOW_LINES{1'b0}});
   wire follower = mergeable & (hit != {WINDOW_LINES{1'b0}});
-  wire any_held = mergeable & (held != {WINDOW_LINES{1'b0}});
+  wire any_held;
+
+  assign any_held = mergeable & (held != {WINDOW_LINES{1'b0}});
 
   // request and zero-queue credits
   reg [2:0] request_credits;
   reg [2:0] zero_credits;
 
-  wire stall = !tag_available | (head_oob ? zero_credits == 3'd0 : request_credits == 3'd0);
+  assign stall = !tag_available | (head_oob ? zero_credits == 3'd0 : request_credits == 3'd0);
 
   assign commit = head_valid & !stall & !any_held;
   assign tag_take = commit;
@@ -323,12 +339,13 @@ module gcu_coalescer #(
     end
   end
 
-  // window update
-  wire allocate_fresh = commit & mergeable & !any_match;
+  // window update; only the entry that a held merge hits depends on the hold
+  wire allowed = head_valid & !stall & mergeable;
+  wire allocate_fresh = allowed & !any_match;
 
   always @(posedge clk) begin
     for (int i = 0; i < WINDOW_LINES; i = i + 1) begin
-      if (commit & mergeable & match[i] & !hit[i] | allocate_fresh & replace == i[POINTER_BITS-1:0]) begin
+      if (allowed & match[i] & !hit[i] | allocate_fresh & replace == i[POINTER_BITS-1:0]) begin
         entry_slot[i] <= head_slot;
         entry_line[i] <= head_line;
         entry_leader[i] <= tag_next;
@@ -341,7 +358,7 @@ module gcu_coalescer #(
         entry_count[i] <= 2'd0;
         entry_age[i] <= 2'd0;
       end else begin
-        if (commit & hit[i]) begin
+        if (allowed & hit[i] & !held[i]) begin
           entry_count[i] <= entry_count[i] + 2'd1;
           entry_writes0[i] <= entry_writes0[i] + head_add0;
           entry_writes1[i] <= entry_writes1[i] + head_add1;
@@ -361,7 +378,7 @@ module gcu_coalescer #(
     for (int i = 0; i < WINDOW_LINES; i = i + 1) begin
       if (reset)
         entry_valid[i] <= 1'b0;
-      else if (commit & mergeable & match[i] & !hit[i] | allocate_fresh & replace == i[POINTER_BITS-1:0])
+      else if (allowed & match[i] & !hit[i] | allocate_fresh & replace == i[POINTER_BITS-1:0])
         entry_valid[i] <= 1'b1;
       else if (closing[i])
         entry_valid[i] <= 1'b0;

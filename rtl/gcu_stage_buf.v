@@ -29,9 +29,10 @@ module gcu_stage_buf (
   reg [3:0] held_chunks;
   reg [2:0] held_slot;
 
-  reg [11:0] entry_address [0:127];
-  reg [3:0] entry_chunks [0:127];
-  reg [2:0] entry_slot [0:127];
+  // metadata banked by entry parity: the two words of a pass always fall in
+  // different banks
+  reg [18:0] even_entry [0:63];
+  reg [18:0] odd_entry [0:63];
 
   wire [511:0] read_data;
   wire empty = read_pointer == write_pointer;
@@ -54,24 +55,20 @@ module gcu_stage_buf (
   end
 
   // metadata of each word, in order
-  wire [6:0] second_entry = write_pointer[6:0] + 7'd1;
+  wire [18:0] first_word = {write_address0, write_chunks0, write_slot};
+  wire [18:0] second_word = {write_address1, write_chunks1, write_slot};
+  wire odd_start = write_pointer[0];
+  wire [5:0] even_index = write_pointer[6:1] + {5'd0, odd_start};
+  wire [5:0] odd_index = write_pointer[6:1];
+  wire [18:0] read_word = read_pointer[0] ? odd_entry[read_pointer[6:1]] : even_entry[read_pointer[6:1]];
 
   always @(posedge clk) begin
-    if (write_valid) begin
-      entry_address[write_pointer[6:0]] <= write_address0;
-      entry_chunks[write_pointer[6:0]] <= write_chunks0;
-      entry_slot[write_pointer[6:0]] <= write_slot;
-    end
-    if (write_valid & write_second) begin
-      entry_address[second_entry] <= write_address1;
-      entry_chunks[second_entry] <= write_chunks1;
-      entry_slot[second_entry] <= write_slot;
-    end
-    if (read_issue) begin
-      held_address <= entry_address[read_pointer[6:0]];
-      held_chunks <= entry_chunks[read_pointer[6:0]];
-      held_slot <= entry_slot[read_pointer[6:0]];
-    end
+    if (write_valid & (!odd_start | write_second))
+      even_entry[even_index] <= odd_start ? second_word : first_word;
+    if (write_valid & (odd_start | write_second))
+      odd_entry[odd_index] <= odd_start ? first_word : second_word;
+    if (read_issue)
+      {held_address, held_chunks, held_slot} <= read_word;
   end
 
   // a bypassed word is still written to its entry, and the read pointer

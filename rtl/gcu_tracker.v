@@ -129,9 +129,8 @@ module gcu_tracker (
     end
   end
 
-  // per-tag tables
+  // per-tag tables; a link that points to its own tag ends the list
   reg [7:0] link [0:1][0:255];
-  reg [255:0] more [0:1];
   reg [2:0] cost [0:1][0:255];
   reg [255:0] done;
 
@@ -141,32 +140,25 @@ module gcu_tracker (
     if (reset) begin
       free <= {256{1'b1}};
       queued <= 3'd0;
-      more[0] <= 256'd0;
-      more[1] <= 256'd0;
       done <= 256'd0;
     end else begin
       if (pick)
         free[pick_tag] <= 1'b0;
-      if (pass_done & release_tag)
+      if (release_tag)
         free[pass_tag] <= 1'b1;
       queued <= queued_after_take + {2'd0, pick};
-
       if (pass_done)
         done[pass_tag] <= !release_tag;
-
-      for (int h = 0; h < 2; h = h + 1) begin
-        if (pass_done & release_tag)
-          more[h][pass_tag] <= 1'b0;
-        if (update_valid & update_append[h])
-          more[h][h == 0 ? update_tail0 : update_tail1] <= 1'b1;
-      end
     end
   end
 
+  // a new tag's rows and the tails it is appended to all take the new tag
   always @(posedge clk) begin
     if (update_valid) begin
       cost[0][update_owner] <= update_cost0;
       cost[1][update_owner] <= update_cost1;
+      link[0][update_tag] <= update_tag;
+      link[1][update_tag] <= update_tag;
       if (update_append[0])
         link[0][update_tail0] <= update_tag;
       if (update_append[1])
@@ -177,9 +169,11 @@ module gcu_tracker (
   // lookups, with the update of the last commit forwarded
   wire [7:0] walk_tail = walk_half ? update_tail1 : update_tail0;
   wire walk_forward = update_valid & update_append[walk_half] & walk_tail == walk_tag;
+  wire walk_fresh = update_valid & update_tag == walk_tag;
+  wire [7:0] walk_link = link[walk_half][walk_tag];
 
-  assign walk_next = walk_forward ? update_tag : link[walk_half][walk_tag];
-  assign walk_more = walk_forward | more[walk_half][walk_tag];
+  assign walk_next = walk_forward ? update_tag : walk_link;
+  assign walk_more = walk_forward | !walk_fresh & walk_link != walk_tag;
 
   wire cost_forward = update_valid & update_owner == cost_tag;
 

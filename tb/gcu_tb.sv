@@ -1406,7 +1406,9 @@ module gcu_tb;
     $display("split_stall: %0d beats accepted, %0d offered, during 200 cycles of smem_wr_ready low", accepted, offered);
     if (offered < 190)
       fail("split_stall: the l1 did not offer beats through the write stall");
-    if (accepted < 120)
+    // the four beats before the window, the words still in the pipeline and the
+    // admission margin of 3c + 2 entries (c = 1 here) take up to 12 of the 128
+    if (accepted < 116)
       fail($sformatf("split_stall: only %0d beats accepted while the write port stalled, the staging buffer holds 128 words", accepted));
     u_smem.write_hold_low = 1'b0;
     wait_idle(4000, "write stall");
