@@ -1,0 +1,97 @@
+GCU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+
+VARIANT ?= base
+THREADS ?= 8
+GCU_BUILD ?= $(GCU_ROOT)/build/gcu
+SYNTH_DIR = $(GCU_BUILD)/synth
+STAGE_DIR = $(GCU_BUILD)/$(VARIANT)
+ORFS_WORK = $(GCU_ROOT)/build/orfs
+
+# sources
+GCU_RTL ?= $(if $(wildcard $(GCU_ROOT)/design.json),$(addprefix $(GCU_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(GCU_ROOT)/design.json'))['files']))")),$(sort $(wildcard $(GCU_ROOT)/rtl/*.v $(GCU_ROOT)/rtl/*.sv)))
+SDC_FUNC = $(GCU_ROOT)/constraints/gcu_func.sdc
+SDC_SHIFT = $(GCU_ROOT)/constraints/gcu_shift.sdc
+
+# the platform sets DONT_USE_CELLS after the design's configuration, so it is given here
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(GCU_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  GCU_ROOT=$(GCU_ROOT) GCU_RTL='$(GCU_RTL)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+# the GUI draws nothing on Qt's offscreen platform, so it gets a virtual display
+layout_image = LAYOUT_DB=$(1) LAYOUT_IMAGE=$(2) xvfb-run -a -s '-screen 0 1600x1200x24' \
+  openroad -no_init -no_splash -no_settings -gui $(GCU_ROOT)/flow/layout_image.tcl > $(2)_image.log 2>&1
+STAGE_ENV = FLOW_HOME=$(FLOW_HOME) GCU_ROOT=$(GCU_ROOT) GCU_BUILD=$(GCU_BUILD) VARIANT=$(VARIANT) THREADS=$(THREADS) \
+  SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+
+# A stage runs again when the content of its inputs or its settings change, not their dates:
+# the checkout is laid anew each session while build/ is kept. Its stamp holds the digest.
+# $(1) stamp, $(2) input files, $(3) settings text, $(4) outputs, $(5) command
+define staged
+	@mkdir -p $(dir $(1))
+	@digest=$$( { echo '$(3)'; for f in $(2); do echo "$${f#$(GCU_ROOT)/}"; cat "$$f"; done; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$digest" ] && ls $(4) >/dev/null 2>&1; then \
+	  echo "$(notdir $(1:.stamp=)): up to date"; \
+	else \
+	  rm -f $(1); \
+	  ( $(5) ) && echo $$digest > $(1); \
+	fi
+endef
+
+FLOW_SCRIPTS = $(GCU_ROOT)/flow/kit.tcl
+# the clock period reaches ABC from config.mk, so the constraints do not redo synthesis
+SYNTH_INPUTS = $(GCU_RTL) $(GCU_ROOT)/flow/config.mk $(GCU_ROOT)/flow/synth.tcl
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/synth.stamp $(FLOW_SCRIPTS) $(GCU_ROOT)/flow/floorplan.tcl \
+  $(GCU_ROOT)/flow/pdn.tcl $(SDC_FUNC)
+PLACE_INPUTS = $(STAGE_DIR)/floorplan.stamp $(FLOW_SCRIPTS) $(GCU_ROOT)/flow/place.tcl \
+  $(GCU_ROOT)/flow/scan.tcl $(GCU_ROOT)/flow/layout_image.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+.PHONY: synth synth-units floorplan place check-floorplan check-floorplan-bad gcu-stage-force
+
+gcu-stage-force:
+
+synth: $(SYNTH_DIR)/synth.stamp
+$(SYNTH_DIR)/synth.stamp: gcu-stage-force
+	$(call staged,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS),$(SYNTH_DIR)/gcu.v,\
+	  $(ORFS_SYNTH) FLOW_VARIANT=synth clean_synth >/dev/null && \
+	  $(ORFS_SYNTH) FLOW_VARIANT=synth synth && \
+	  cp $(ORFS_WORK)/results/asap7/gcu/synth/1_2_yosys.v $(SYNTH_DIR)/gcu.v && \
+	  cp $(ORFS_WORK)/reports/asap7/gcu/synth/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt)
+
+# cell count by unit from a run that keeps each top-level unit as a module
+synth-units: $(SYNTH_DIR)/units.stamp
+$(SYNTH_DIR)/units.stamp: gcu-stage-force
+	$(call staged,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS) units,$(SYNTH_DIR)/synth_units.txt,\
+	  $(ORFS_SYNTH) FLOW_VARIANT=units SYNTH_UNIT_REPORT=1 clean_synth >/dev/null && \
+	  $(ORFS_SYNTH) FLOW_VARIANT=units SYNTH_UNIT_REPORT=1 do-yosys-canonicalize do-yosys && \
+	  cp $(ORFS_WORK)/reports/asap7/gcu/units/synth_units.txt $(SYNTH_DIR)/synth_units.txt)
+
+floorplan: $(STAGE_DIR)/floorplan.stamp
+$(STAGE_DIR)/floorplan.stamp: synth
+	$(call staged,$@,$(FLOORPLAN_INPUTS),$(VARIANT),$(STAGE_DIR)/floorplan.odb,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log floorplan.log $(GCU_ROOT)/flow/floorplan.tcl)
+
+place: $(STAGE_DIR)/place.stamp
+$(STAGE_DIR)/place.stamp: floorplan
+	$(call staged,$@,$(PLACE_INPUTS),$(VARIANT) $(THREADS),$(STAGE_DIR)/placed.odb,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log place.log $(GCU_ROOT)/flow/place.tcl && \
+	  $(call layout_image,$(STAGE_DIR)/placed.odb,$(STAGE_DIR)/placed))
+
+# floorplan and scan targets on the placed database
+CHECK_FLOORPLAN = $(STAGE_ENV) openroad -no_init -no_splash -exit -python $(GCU_ROOT)/scripts/check_floorplan.py
+check-floorplan: place
+	$(CHECK_FLOORPLAN) $(STAGE_DIR)/placed.odb $(VARIANT)
+
+# the check must refuse a macro turned R180 and a north pin in the eastern tenth
+check-floorplan-bad: place
+	PLACED_DB=$(STAGE_DIR)/placed.odb BAD_DB=$(STAGE_DIR)/bad_floorplan.odb \
+	  openroad -no_init -no_splash -exit $(GCU_ROOT)/tests/cases/bad_floorplan.tcl > $(STAGE_DIR)/bad_floorplan.log 2>&1
+	@if $(CHECK_FLOORPLAN) $(STAGE_DIR)/bad_floorplan.odb $(VARIANT) > $(STAGE_DIR)/bad_floorplan.rpt 2>&1; then \
+	  echo "check_floorplan accepted the bad floorplan"; exit 1; fi
+	@grep -q "is R180, not R0 or MY" $(STAGE_DIR)/bad_floorplan.rpt && \
+	  grep -q "pin cmd_data\[0\] in the eastern tenth" $(STAGE_DIR)/bad_floorplan.rpt || \
+	  { cat $(STAGE_DIR)/bad_floorplan.rpt; echo "check_floorplan failed for another reason"; exit 1; }
+	@grep FAIL $(STAGE_DIR)/bad_floorplan.rpt
+	@echo "check_floorplan refused the bad floorplan"
