@@ -12,7 +12,7 @@ include flow/flow.mk
 
 # testbench, lock and mutants on the RTL
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # constraints and taps on the placed database
 early: place

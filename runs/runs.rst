@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row of ``runs.csv`` is one run of the flow. Slack is setup slack at the slow corner with 5% OCV
+and 30 ps uncertainty, in ps. Hold, overflow and DRC columns stay empty until the clock tree and routing
+have been run.
+
+synth-1: first synthesis
+------------------------
+
+The full RTL with ``WINDOW_LINES`` at 16 gave 77,338 cells and 13,937 um2 (3,247 um2 of it macros) at
+the slow corner with LVT cells. The count by unit, from a run that keeps each unit as a module:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``u_tracker``
+     - 30,421
+   * - ``u_stage_buf``
+     - 14,097
+   * - ``u_return``
+     - 6,921
+   * - ``u_coalescer``
+     - 6,388
+   * - ``u_seq``
+     - 5,216
+   * - ``u_addr_gen``
+     - 5,181
+   * - ``u_barrier``
+     - 3,752
+   * - ``u_smem_wr``
+     - 2,880
+   * - ``u_index_fetch``
+     - 2,602
+   * - ``u_l1_req``
+     - 831
+   * - ``u_config``
+     - 602
+   * - ``u_cmd``
+     - 258
+   * - ``u_desc_queue``
+     - 118
+
+The plan's 50,000 cells are exceeded by half. The tracker's per-tag link and cost tables (two links of
+8 bits and two costs of 3 bits for each of 256 tags, with their write decoders and read multiplexers)
+are most of the excess, and the staging buffer's metadata queue of 128 entries the next part. The
+window is 6,388 cells at 16 lines, so ``WINDOW_LINES`` at its lower limit of 8 would save about 3,000
+cells and still leave the design near 74,000. Neither was changed in this run. The size check allows
+1.5 times the planned 100,000 cells of the locked limits.
+
+place-1 and place-2: first placements
+-------------------------------------
+
+Both runs placed the full design on the 49% outline (core 145.0 um by 217.6 um), with the macros as
+the floorplan table places them, 17,268 scan flops in 32 chains of 539 to 540, 794 clock gates with
+their test enable on ``scan_en``, and repair with LVT first. Setup WNS was +2.9 ps (place-1) and +5.1 ps
+(place-2) with an ideal clock. The worst paths run in the coalescer's tag queue and the return path's
+segment walk::
+
+    Startpoint: u_return.walking$_SDFF_PP0_
+    Endpoint: u_return.walking$_SDFF_PP0_
+    11   10.8   74.9   97.4   97.4 v u_return.walking$_SDFF_PP0_/QN (SDFHx2_ASAP7_75t_L)
+     8   22.0   53.2   38.0  235.0 ^ place3005/Y (BUFx6f_ASAP7_75t_L)
+    22   24.2   67.8   78.6  313.6 ^ place2963/Y (BUFx5_ASAP7_75t_L)
+
+Both runs stopped at the flow's constraint check::
+
+    [ERROR FLW-0003] timing constraints leave 8 endpoints unchecked, such as u_tracker.group_free[1]$_DFF_P_/SI
+
+and were finished from the saved global placement to see the timing. The scan inputs of eight flops in
+the tracker are driven by flops that the stitching put at the head of a chain from a register that no
+mode times, so the chain order must change before the check can pass. ``signoff --early`` on the
+place-1 database failed ``constrained`` on the same endpoints, and ``sdc`` on the scan ports and the
+shift mode's port budgets, for which signoff/gcu.toml now has entries. In place-1 the ``scan_en`` net
+was left unbuffered, with 18,403 slew violations, since repair ran with ``scan_en`` under case analysis.
+
+Not run: clock tree, global and detailed routing, hold, IR drop, DRC and LVS.
+
+.. image:: base_placed.png
