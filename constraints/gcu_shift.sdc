@@ -22,39 +22,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# command link
-set command_in [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$outside -max 450 $command_in
-set_input_delay {*}$outside -min 0 $command_in
-set_output_delay {*}$outside -max 450 [get_ports cmd_credit]
-set_output_delay {*}$outside -min 0 [get_ports cmd_credit]
-
-# shared-memory index read and write
-set smem_in [get_ports {smem_rd_req_ready smem_rd_rsp_valid smem_rd_rsp_data[*] smem_wr_ready}]
-set smem_out [get_ports {smem_rd_req_valid smem_rd_req_addr[*] smem_wr_valid smem_wr_addr[*] smem_wr_data[*] smem_wr_be[*]}]
-set_input_delay {*}$outside -max 500 $smem_in
-set_input_delay {*}$outside -min 0 $smem_in
-set_output_delay {*}$outside -max 400 $smem_out
-set_output_delay {*}$outside -min 0 $smem_out
-
-# L1 request and response
-set l1_in [get_ports {l1_req_ready l1_rsp_valid l1_rsp_tag[*] l1_rsp_half l1_rsp_err l1_rsp_data[*]}]
-set l1_out [get_ports {l1_req_valid l1_req_addr[*] l1_req_tag[*] l1_rsp_ready}]
-set_input_delay {*}$outside -max 550 $l1_in
-set_input_delay {*}$outside -min 0 $l1_in
-set_output_delay {*}$outside -max 550 $l1_out
-set_output_delay {*}$outside -min 0 $l1_out
-
-# barrier
-set_input_delay {*}$outside -max 450 [get_ports bar_ready]
-set_input_delay {*}$outside -min 0 [get_ports bar_ready]
-set barrier_out [get_ports {bar_valid bar_addr[*] bar_bytes[*] bar_err}]
-set_output_delay {*}$outside -max 450 $barrier_out
-set_output_delay {*}$outside -min 0 $barrier_out
+# functional ports
+# While shifting, the functional ports only need to stay constrained. Each gets the scan
+# ports' budget, a fifth of the period.
+set inputs [get_ports {cmd_valid cmd_data[*] smem_rd_req_ready smem_rd_rsp_valid smem_rd_rsp_data[*]
+  smem_wr_ready l1_req_ready l1_rsp_valid l1_rsp_tag[*] l1_rsp_half l1_rsp_err l1_rsp_data[*] bar_ready}]
+set outputs [get_ports {cmd_credit smem_rd_req_valid smem_rd_req_addr[*] smem_wr_valid smem_wr_addr[*]
+  smem_wr_data[*] smem_wr_be[*] l1_req_valid l1_req_addr[*] l1_req_tag[*] l1_rsp_ready
+  bar_valid bar_addr[*] bar_bytes[*] bar_err}]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
 
 # reset
 # rst_n is asynchronous to the SM and enters a two-flop synchronizer, so it is bounded
-# to its first stage in one period and has no hold check.
+# to its first stage within 1 ns, as in functional mode, and has no hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -66,9 +66,9 @@ module gcu_barrier (
   wire [2:0] chosen = turn + offset;
   wire launch = !bar_valid & found;
 
-  // one slot is written in a cycle, so the adder is shared; the remaining
-  // count of a posted slot is settled in the cycle after the post, the
-  // earliest in which the post can be accepted
+  // one slot is written in a cycle, so the adder is shared. The remaining
+  // count of a posted slot is settled in the cycle after the post, which is
+  // the earliest cycle in which the post can be accepted.
   wire [15:0] added = count[written_slot] + {9'd0, written_bytes};
   wire [22:0] left = remaining[post_slot] - {7'd0, bar_bytes};
   reg settle;

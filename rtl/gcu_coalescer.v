@@ -70,6 +70,7 @@ module gcu_coalescer #(
   reg head_valid;
   reg retry_valid;
   wire stall;
+  wire any_held;
   wire commit;
   wire advance = !head_valid | !stall;
   wire pop = advance & !retry_valid & (queued != 2'd0);
@@ -152,9 +153,9 @@ module gcu_coalescer #(
 
   assign {head_slot, head_line, head_oob, head_merge, head_has, head_words0, head_words1, head_record} = head_word;
 
-  // the head moves on without waiting for the compare; a merge held back
-  // for admission goes to the retry register and is taken again next, so
-  // it may swap places with the segment behind it
+  // the head moves on without waiting for the compare, and a merge held
+  // back for admission is parked in the retry register and taken again
+  // next. It may swap places with the segment behind it, which is harmless.
   wire retry = head_valid & !stall & any_held;
 
   always @(posedge clk) begin
@@ -217,8 +218,9 @@ module gcu_coalescer #(
     assign raised0[i] = cost0[i] + head_add0;
     assign raised1[i] = cost1[i] + head_add1;
 
-    // a raise must not exceed the cost that recent admission decisions
-    // assumed, once the line's response can be near; young lines are safe
+    // hold a merge whose raise exceeds the cost that the last three
+    // admission decisions assumed. Lines younger than three cycles cannot
+    // have a response near, so they merge freely.
     assign held[i] = hit[i] & entry_age[i] == 2'd3 & ((head_has[0] & raised0[i] > merge_guard) | (head_has[1] & raised1[i] > merge_guard));
     assign reserve[i] = hit[i] ? ((raised1[i] > raised0[i] & head_has[1]) | !head_has[0] ? raised1[i] : raised0[i]) : 3'd0;
     assign closing[i] = beat_captured & entry_leader[i] == beat_tag;
@@ -263,8 +265,6 @@ module gcu_coalescer #(
 
   wire any_match = mergeable & (match != {WINDOW_LINES{1'b0}});
   wire follower = mergeable & (hit != {WINDOW_LINES{1'b0}});
-  wire any_held;
-
   assign any_held = mergeable & (held != {WINDOW_LINES{1'b0}});
 
   // request and zero-queue credits
@@ -339,7 +339,7 @@ module gcu_coalescer #(
     end
   end
 
-  // window update; only the entry that a held merge hits depends on the hold
+  // window update, where only the entry hit by a held merge sees the hold
   wire allowed = head_valid & !stall & mergeable;
   wire allocate_fresh = allowed & !any_match;
 

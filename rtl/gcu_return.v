@@ -72,13 +72,19 @@ module gcu_return (
   reg zero_seen2;
   reg zero_second;
   reg [4:0] zero_wait;
+  reg zero_plan;
+  reg l1_seen;
   reg admit;
 
   // an entry waits two cycles, so that the outstanding-cost counts hold its
   // halves before admission can let it in
   wire zero_ready = zero_stored[0] & zero_seen2;
+  // plan a zero beat a cycle ahead and hold l1_rsp_ready low for its slot.
+  // This is done when the L1 showed no beat at the last edge, or when the
+  // zero beat has waited 16 cycles, so the raw response valid drives only
+  // the capture enables.
   wire transfer = l1_rsp_valid & l1_rsp_ready;
-  wire inject = admit & zero_ready & !transfer;
+  wire inject = zero_plan;
   wire capture = transfer | inject;
   wire zero_pop = inject & zero_second;
   wire [3:0] zero_kept = zero_pop ? {1'b0, zero_stored[3:1]} : zero_stored;
@@ -102,6 +108,7 @@ module gcu_return (
       zero_second <= 1'b0;
       zero_wait <= 5'd0;
       zero_taken <= 1'b0;
+      l1_seen <= 1'b0;
     end else begin
       zero_stored <= zero_kept | zero_insert;
       zero_seen1 <= zero_kept[1:0];
@@ -113,6 +120,7 @@ module gcu_return (
       else if (zero_ready & !zero_wait[4])
         zero_wait <= zero_wait + 5'd1;
       zero_taken <= zero_pop;
+      l1_seen <= l1_rsp_valid;
     end
   end
 
@@ -135,9 +143,9 @@ module gcu_return (
 
   always @(posedge clk) begin
     if (capture) begin
-      beat_tag <= transfer ? l1_rsp_tag : zero_entry[0];
-      beat_half <= transfer ? l1_rsp_half : zero_second;
-      beat_error <= transfer & l1_rsp_err;
+      beat_tag <= inject ? zero_entry[0] : l1_rsp_tag;
+      beat_half <= inject ? zero_second : l1_rsp_half;
+      beat_error <= !inject & l1_rsp_err;
     end
   end
 
@@ -330,8 +338,8 @@ module gcu_return (
 
   assign merge_guard = cost_assumed < guard_before ? cost_assumed : guard_before;
 
-  // bounds, relative to the coming edge, of the last write presented and
-  // of the last pass; a stall seen at the last edge is added here
+  // bounds on the last write presented and the last pass, relative to the
+  // coming edge, with a stall seen at the last edge added
   wire [7:0] walk_bound = {3'd0, walk_free} + 8'd2;
   wire [7:0] fold_floor = finish > walk_bound ? finish : walk_bound;
   wire [7:0] fold_start = fold_floor > 8'd2 ? fold_floor : 8'd2;
@@ -367,6 +375,7 @@ module gcu_return (
   end
 
   wire admit_next = pass_room & rule & !barrier_hold;
+  wire plan_next = admit_next & zero_ready & !zero_plan & (!l1_seen | zero_wait[4]);
   wire [7:0] finish_after = finish_known + {7'd0, stalled};
 
   always @(posedge clk) begin
@@ -377,13 +386,15 @@ module gcu_return (
   always @(posedge clk) begin
     if (reset) begin
       admit <= 1'b0;
+      zero_plan <= 1'b0;
       l1_rsp_ready <= 1'b0;
       cost_known <= 1'b0;
       finish <= 8'd0;
       walk_free <= 5'd0;
     end else begin
       admit <= admit_next;
-      l1_rsp_ready <= admit_next & !zero_wait[4];
+      zero_plan <= plan_next;
+      l1_rsp_ready <= admit_next & !plan_next;
       cost_known <= beat_captured;
       finish <= finish_after == 8'd0 ? 8'd0 : finish_after - 8'd1;
       walk_free <= walk_known == 5'd0 ? 5'd0 : walk_known - 5'd1;

@@ -129,7 +129,7 @@ module gcu_tracker (
     end
   end
 
-  // per-tag tables; a link that points to its own tag ends the list
+  // per-tag tables, where a link that points to its own tag ends the list
   reg [7:0] link [0:1][0:255];
   reg [2:0] cost [0:1][0:255];
   reg [255:0] done;

@@ -69,9 +69,12 @@ Both runs stopped at the flow's constraint check::
 
     [ERROR FLW-0003] timing constraints leave 8 endpoints unchecked, such as u_tracker.group_free[1]$_DFF_P_/SI
 
-and were finished from the saved global placement to see the timing. The scan inputs of eight flops in
-the tracker are driven by flops that the stitching put at the head of a chain from a register that no
-mode times, so the chain order must change before the check can pass. ``signoff --early`` on the
+and were finished from the saved global placement to see the timing. The same run warns that one
+clock gate has a constant enable, so that its 8 registers never load (FLW-0036). That matches the 8
+unchecked scan inputs, which follow those registers on their chains. The registers belong to logic that
+serves no function and must leave the RTL, and the stitching must not take a chain through them
+before then. This is open.
+``signoff --early`` on the
 place-1 database failed ``constrained`` on the same endpoints, and ``sdc`` on the scan ports and the
 shift mode's port budgets, for which signoff/gcu.toml now has entries. In place-1 the ``scan_en`` net
 was left unbuffered, with 18,403 slew violations, since repair ran with ``scan_en`` under case analysis.

@@ -144,8 +144,8 @@ def main():
         band = 1.0 - core_width / base_width if base_width else 0
         if not STRIP_BAND[0] <= band <= STRIP_BAND[1]:
             fail("strip gives up %.1f%% of the width" % (100 * band))
-    print("outline %s: core %.3f x %.3f um, utilization %s%% at the floorplan, %.2f%% placed"
-          % (variant, core_width, core_height, record, placed_pct))
+    print("outline %s: core %.3f x %.3f um, utilization %.2f%% at the floorplan, %.2f%% placed"
+          % (variant, core_width, core_height, float(record or 0), placed_pct))
 
     # macros: count, orientation, inside, apart, clear of the east band
     east_limit = core.xMin() + (1.0 - EAST_BAND) * base_width * dbu
