@@ -91,7 +91,8 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
        booked it, and moves a half between cost counts after the beat has left them.
      - high
      - The cost read forwards that follower. A half whose beat was captured is not moved between
-       counts. Admission allows for one more write on each undecided first beat.
+       counts. A merge that would raise the cost that recent decisions counted with is held until
+       those decisions have expired.
      - coalescer model (:doc:`models`), ``close_race``
    * - S3
      - With ``bar_ready`` held low, byte counts grow past the 16 bits of ``bar_bytes``, and a ninth

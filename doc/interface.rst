@@ -318,8 +318,9 @@ The rows of one descriptor that fall into one line while the line's request is o
 one request, when the descriptor's ``coalesce_enable`` is 1. A line's request is open from its issue
 until the edge after its first beat is accepted, or until the coalescing window of ``WINDOW_LINES``
 lines (16) replaces it. At most four row segments share a request, and at most four shared-memory writes
-come from each half. A segment that would pass either limit is requested again, and this is the only
-case in which an open line is fetched twice. Rows of different descriptors never share a request.
+come from each half. A segment that would pass either limit is requested again. A merge that would raise the cost
+that admission has counted with can be held back for a few cycles, and if its line closes meanwhile it
+is requested again. These are the only cases in which a line still open is fetched twice. Rows of different descriptors never share a request.
 
 Index reads
 -----------
@@ -377,6 +378,8 @@ Outcomes where requests meet
      - separate requests, separate barriers, each with its own swizzle and bounds
    * - row arrives after its line closed or was replaced
      - a new request
+   * - merge held back for admission while its line's first beat is taken
+     - a new request for the row, as for a closed line
    * - configuration packet behind a queued descriptor
      - the descriptor uses the old values
    * - configuration packet ahead of a descriptor
