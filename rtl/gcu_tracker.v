@@ -71,12 +71,12 @@ module gcu_tracker (
   assign record_read_data = bank_data[read_bank];
 
   // free tags: a two-level search over registered group summaries feeds a
-  // queue of four tags
+  // queue of three tags
   reg [255:0] free;
   reg [15:0] group_free;
   reg [3:0] group_first [0:15];
   reg [15:0] last_group;
-  reg [7:0] queue [0:3];
+  reg [7:0] queue [0:2];
   reg [2:0] queued;
 
   wire [15:0] group_candidate = group_free & ~last_group;
@@ -121,10 +121,10 @@ module gcu_tracker (
       last_group[g] <= !reset & pick & pick_group == g[3:0];
     end
 
-    for (int q = 0; q < 4; q = q + 1) begin
+    for (int q = 0; q < 3; q = q + 1) begin
       if (pick & queued_after_take == q[2:0])
         queue[q] <= pick_tag;
-      else if (tag_take & q < 3)
+      else if (tag_take & q < 2)
         queue[q] <= queue[q + 1];
     end
   end
