@@ -1081,6 +1081,47 @@ module gcu_tb;
     end
   endtask
 
+  // aligned traffic after the cases before it, which must take one beat a cycle
+  task automatic check_rate(string what);
+    fields_t f;
+    int unsigned values [$];
+    longint accepted;
+    longint offered;
+    calm();
+    u_l1.latency_min = 8;
+    u_l1.latency_max = 8;
+    distinct_list(64, 1000000, values);
+    f = plain(64, 8, 128);
+    void'(place(f, values, 0));
+    send(f);
+    accepted = beats_accepted;
+    while (beats_accepted - accepted < 16) begin
+      @(negedge clk);
+      if (cycle > RUN_CYCLES - 1000) begin
+        report_hang(what);
+        finish_run();
+      end
+    end
+    accepted = beats_accepted;
+    offered = beats_offered;
+    cycles(64);
+    accepted = beats_accepted - accepted;
+    offered = beats_offered - offered;
+    $display("%s: %0d beats accepted, %0d offered in 64 cycles of aligned traffic", what, accepted, offered);
+    if (offered != 64 || accepted != 64)
+      fail($sformatf("%s: %0d beats accepted and %0d offered in 64 cycles of aligned traffic, expected one a cycle",
+                     what, accepted, offered));
+    wait_idle(4000, what);
+  endtask
+
+  // 16-byte rows into 64-byte words, each line's segments `lines` rows apart
+  function automatic void turn_list(int lines, int chunks [$], output int unsigned values [$]);
+    values.delete();
+    foreach (chunks[p])
+      for (int k = 0; k < lines; k++)
+        values.push_back(8 * k + chunks[p]);
+  endfunction
+
   // runs
 
   task automatic test_workload();
@@ -1109,6 +1150,8 @@ module gcu_tb;
     per_group = real'(last - first) / 48.0;
     $display("workload: group 8 written at edge %0d, group 56 at edge %0d", first, last);
     $display("FIGURE gather4_cycles %.1f", per_group);
+    if (per_group > 8.0)
+      fail($sformatf("workload: %.1f cycles per group of four aligned rows, expected 8", per_group));
     $display("FIGURE workload_from_ns %0d", longint'(real'(first) * period_ns));
     $display("FIGURE workload_to_ns %0d", longint'(real'(last) * period_ns));
     check_all("workload");
@@ -1308,6 +1351,54 @@ module gcu_tb;
     end
     merge_phase("two lines, three descriptors");
 
+    // followers in turn, each reaching its line three or more cycles after the leader
+    phase_begin();
+    u_l1.hold = 1'b1;
+    turn_list(4, '{0, 1, 2, 3}, values);
+    f = plain(16, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    turn_list(4, '{4, 5, 6, 7}, values);
+    f = plain(16, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    turn_list(5, '{0, 5, 1, 6}, values);
+    f = plain(20, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    merge_phase("followers in turn");
+
+    // twenty lines in turn, so that the window replaces lines before their followers arrive
+    phase_begin();
+    u_l1.hold = 1'b1;
+    turn_list(20, '{0, 5, 2}, values);
+    f = plain(60, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    turn_list(14, '{4, 1, 6, 3}, values);
+    f = plain(56, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    merge_phase("window replacement");
+
+    // a follower that raises the highest cost, with the window advanced by five lines each time
+    for (int n = 0; n < 16; n++) begin
+      phase_begin();
+      u_l1.hold = 1'b1;
+      turn_list(5, '{0, 1, 2, 3}, values);
+      f = plain(20, 1, 16);
+      f.pitch = 64;
+      void'(place(f, values, 0));
+      send(f);
+      merge_phase($sformatf("raise %0d", n));
+    end
+
+    check_rate("merge rate after the caps");
     check_all("merge");
   endtask
 
@@ -1335,6 +1426,27 @@ module gcu_tb;
           send(f);
           wait_idle(2000, $sformatf("close race span %0d latency %0d pattern %0d", spans[s], latency, pattern));
         end
+
+    // followers in turn over many lines, with their lines' beats arriving meanwhile
+    for (int latency = 2; latency <= 25; latency++) begin
+      u_l1.latency_min = latency;
+      u_l1.latency_max = latency;
+      u_l1.in_order = latency > 9;
+      u_l1.half1_first = latency[1];
+      turn_list(3 + latency % 7, '{0, 5, 1, 6}, values);
+      f = plain(values.size(), 1, 16);
+      f.pitch = 64;
+      void'(place(f, values, 16 * (latency % 4)));
+      send(f);
+      turn_list(18, '{2, 7, 3}, values);
+      f = plain(values.size(), 1, 16);
+      f.pitch = 64;
+      void'(place(f, values, 0));
+      send(f);
+      wait_idle(3000, $sformatf("followers in turn, latency %0d", latency));
+    end
+    u_l1.in_order = 1'b1;
+    check_rate("close_race rate after merges");
     check_all("close_race");
   endtask
 
@@ -1550,6 +1662,31 @@ module gcu_tb;
     send(f);
     merge_phase("coalesce enable");
 
+    // rows over three lines, coalescing on, then off and on again for descriptors on the same lines
+    phase_begin();
+    u_l1.hold = 1'b1;
+    values = '{0, 1, 2, 3};
+    f = plain(4, 16, 128);
+    f.src_base += 64;
+    f.pitch = 256;
+    void'(place(f, values, 0));
+    send(f);
+    push(enable_flit(1'b0, 1'b1));
+    g = f;
+    g.bar_addr = f.bar_addr ^ 15'h0400;
+    void'(place(g, values, 0));
+    send(g);
+    push(enable_flit(1'b1, 1'b1));
+    g.bar_addr = f.bar_addr ^ 15'h0800;
+    void'(place(g, values, 0));
+    send(g);
+    push(enable_flit(1'b0, 1'b1));
+    g.bar_addr = f.bar_addr ^ 15'h0c00;
+    void'(place(g, values, 0));
+    send(g);
+    push(enable_flit(1'b1, 1'b1));
+    merge_phase("coalesce enable between descriptors");
+
     // error_report_enable off, then on, over a failed half
     f = plain(4, 8, 128);
     values = '{1, 2, 3, 4};
@@ -1609,6 +1746,15 @@ module gcu_tb;
       send(f);
     end
     wait_idle(8000, "index back to back");
+
+    // twelve short descriptors back to back, with row counts and widths alternating
+    for (int k = 0; k < 12; k++) begin
+      distinct_list(k % 2 ? 7 : 13, 100000, values);
+      f = plain(values.size(), k % 3 == 0 ? 7 : (k % 3 == 1 ? 1 : 11), 256);
+      void'(place(f, values, 0));
+      send(f);
+    end
+    wait_idle(8000, "index alternating sizes");
 
     // read port back-pressure with long latency
     u_smem.read_ready_percent = 40;
@@ -1722,6 +1868,31 @@ module gcu_tb;
                bar_written[bars[k]]);
     bar_hold_low = 1'b0;
     wait_idle(4000, "nine barriers");
+
+    // 12 KB counted for one descriptor during a bar_ready stall, posted in one post after the one held
+    calm();
+    bar_hold_low = 1'b1;
+    distinct_list(96, 1000000, values);
+    f = plain(96, 8, 128);
+    f.bar_addr = 15'h3000;
+    ensure_bar(f.bar_addr);
+    void'(place(f, values, 0));
+    send(f);
+    waiting_since = cycle;
+    while (bar_written[f.bar_addr] < 96 * 128) begin
+      cycles(1);
+      if (cycle - waiting_since > 4000) begin
+        report_hang("large post");
+        finish_run();
+      end
+    end
+    cycles(20);
+    bar_hold_low = 1'b0;
+    wait_idle(4000, "large post");
+    $display("errors: 12288 bytes counted during a bar_ready stall, posted in %0d posts", bar_posts[f.bar_addr]);
+    if (bar_posts[f.bar_addr] > 2)
+      fail($sformatf("errors: %0d posts for bytes all counted during one bar_ready stall, expected the held post and one more",
+                     bar_posts[f.bar_addr]));
 
     check_all("errors");
   endtask
