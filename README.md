@@ -27,11 +27,14 @@ been run yet, so most sign-off checks have not been run.
 | `gather4_cycles` | at most 8.0 | 8.0 | bench `workload` |
 | bench runs | all pass | 12 of 12 | `signoff --only bench` |
 | coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 23 of 30, control passed | `signoff --only mutants` |
-| cells | about 50,000 | 77,338 after synthesis with `WINDOW_LINES` 16 | `synth-1` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| cells | about 50,000 | 71,218 after synthesis with `WINDOW_LINES` 16 | `synth-2` |
 
-Figures come from the runs recorded in [runs/](runs/runs.rst). Open items are listed in
-[signoff/pending](signoff/pending).
+Figures come from the runs recorded in [runs/](runs/runs.rst). The bench, coverage and mutant figures
+come from `signoff run signoff/gcu.toml --only lock,design,bench,coverage,mutants` on commit `c329168`.
+
+`WINDOW_LINES` stays at the plan's 16. The design is about 40% over the planned 50,000 cells, mostly in
+the tracker's per-tag link and cost tables, and a window of 8 lines would save only about 3,000 cells.
 
 ## Tools
 
