@@ -12,4 +12,3 @@ Gather copy unit
    verification
    design_review
    integration
-   flow

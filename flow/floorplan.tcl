@@ -73,8 +73,6 @@ set index_buffer [find_macros fakeregfile_64x64 {^u_index_fetch\M} 1]
 set tracker [find_macros fakeregfile_128x64 {^u_tracker\M} 2]
 set staging_lanes [find_macros fakeregfile_128x64 {^u_stage_buf\M} 8]
 
-# Tap cells take a share of the core that depends on the outline and the macros,
-# so the outline is built once to measure it and then again at its final size.
 proc outline {core_width core_height} {
   global margin platform
   foreach row [[ord::get_db_block] getRows] {
@@ -175,24 +173,39 @@ proc remove_taps {} {
 }
 
 # base outline at 1.5:1; the strip keeps its height and gives up an east band
-proc core_size {area tap_share} {
-  global utilization aspect variant site_width row_height
-  set base_area [expr {$area / ($utilization(base) - $tap_share)}]
-  set width [expr {sqrt($base_area / $aspect)}]
-  set height [snap [expr {$width * $aspect}] $row_height]
-  set base_width [snap [expr {$base_area / $height}] $site_width]
-  set width [snap [expr {$area / (($utilization($variant) - $tap_share) * $height)}] $site_width]
-  return [list $base_width $width $height]
+proc base_size {area tap_share} {
+  global utilization aspect site_width row_height
+  set core_area [expr {$area / ($utilization(base) - $tap_share)}]
+  set height [snap [expr {sqrt($core_area * $aspect)}] $row_height]
+  set width [snap [expr {$core_area / $height}] $site_width]
+  return [list $width $height]
 }
 
-lassign [core_size $design_area 0.0] base_width core_width core_height
-outline $core_width $core_height
-place_macros $base_width $core_height
-insert_taps
-set tap_share [expr {[tap_area] / ($core_width * $core_height)}]
-remove_taps
+proc variant_width {area tap_share height} {
+  global utilization variant site_width
+  return [snap [expr {$area / (($utilization($variant) - $tap_share) * $height)}] $site_width]
+}
 
-lassign [core_size $design_area $tap_share] base_width core_width core_height
+proc measure_tap_share {core_width core_height base_width} {
+  outline $core_width $core_height
+  place_macros $base_width $core_height
+  insert_taps
+  set share [expr {[tap_area] / ($core_width * $core_height)}]
+  remove_taps
+  return $share
+}
+
+# Tap cells take a share of the core that depends on the outline and the macros. It is
+# measured on a first outline, and the strip measures its own at the base height.
+lassign [base_size $design_area 0.0] base_width core_height
+set tap_share [measure_tap_share $base_width $core_height $base_width]
+lassign [base_size $design_area $tap_share] base_width core_height
+set core_width $base_width
+if {$variant ne "base"} {
+  set core_width [variant_width $design_area $tap_share $core_height]
+  set tap_share [measure_tap_share $core_width $core_height $base_width]
+  set core_width [variant_width $design_area $tap_share $core_height]
+}
 outline $core_width $core_height
 place_macros $base_width $core_height
 set core [$block getCoreArea]

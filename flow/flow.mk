@@ -28,10 +28,12 @@ STAGE_ENV = FLOW_HOME=$(FLOW_HOME) GCU_ROOT=$(GCU_ROOT) GCU_BUILD=$(GCU_BUILD) V
 
 # A stage runs again when the content of its inputs or its settings change, not their dates:
 # the checkout is laid anew each session while build/ is kept. Its stamp holds the digest.
+# Runs of both variants share the synthesis, so each stage holds a lock while it decides and runs.
 # $(1) stamp, $(2) input files, $(3) settings text, $(4) outputs, $(5) command
 define staged
 	@mkdir -p $(dir $(1))
-	@digest=$$( { echo '$(3)'; for f in $(2); do echo "$${f#$(GCU_ROOT)/}"; cat "$$f"; done; } | sha256sum | cut -c1-64 ); \
+	@exec 9> $(1).lock; flock 9; \
+	digest=$$( { echo '$(3)'; for f in $(2); do echo "$${f#$(GCU_ROOT)/}"; cat "$$f"; done; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$digest" ] && ls $(4) >/dev/null 2>&1; then \
 	  echo "$(notdir $(1:.stamp=)): up to date"; \
 	else \
@@ -75,14 +77,16 @@ $(STAGE_DIR)/floorplan.stamp: synth
 
 place: $(STAGE_DIR)/place.stamp
 $(STAGE_DIR)/place.stamp: floorplan
-	$(call staged,$@,$(PLACE_INPUTS),$(VARIANT) $(THREADS),$(STAGE_DIR)/placed.odb,\
+	$(call staged,$@,$(PLACE_INPUTS),$(VARIANT),$(STAGE_DIR)/placed.odb,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log place.log $(GCU_ROOT)/flow/place.tcl && \
 	  $(call layout_image,$(STAGE_DIR)/placed.odb,$(STAGE_DIR)/placed))
 
 # floorplan and scan targets on the placed database
 CHECK_FLOORPLAN = $(STAGE_ENV) openroad -no_init -no_splash -exit -python $(GCU_ROOT)/scripts/check_floorplan.py
+# the strip is also held to the base revision's pins on the west, north and south edges
 check-floorplan: place
-	$(CHECK_FLOORPLAN) $(STAGE_DIR)/placed.odb $(VARIANT)
+	$(if $(filter strip,$(VARIANT)),$(MAKE) --no-print-directory -f $(GCU_ROOT)/flow/flow.mk floorplan VARIANT=base)
+	$(CHECK_FLOORPLAN) $(STAGE_DIR)/placed.odb $(VARIANT) $(if $(filter strip,$(VARIANT)),$(GCU_BUILD)/base/floorplan.odb)
 
 # the check must refuse a macro turned R180 and a north pin in the eastern tenth
 check-floorplan-bad: place

@@ -9,19 +9,19 @@ register-file macros. The specification is in [doc/](doc/index.rst), starting wi
 The design is not signed off. It has been synthesized and placed; clock tree, routing and GDS have not
 been run yet, so most sign-off checks have not been run.
 
-![base floorplan, macros only](runs/base_floorplan.png)
+![base revision after placement](runs/base_placed_small.png)
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +2.9 ps after placement, ideal clock | `place-1` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +4.3 ps after placement, ideal clock | `place-3` |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | |
 | hold at SS and FF | no violation | not run (needs the clock tree) | |
 | insertion delay | at most 350 ps | not run | |
 | skew | at most 80 ps | not run | |
-| SLVT share | at most 32% of cells | below 32% (checked by the placement stage) | `place-1` |
-| utilization | 49% base, 54% strip | 49.0% base floorplan; strip not built | `place-1` |
+| SLVT share | at most 32% of cells | 0% after placement | `place-3` |
+| utilization | 49% base, 54% strip | 49.0% base floorplan, 49.2% placed; strip not built | `place-3` |
 | routing layers | signals M1 to M7, M8 and M9 power | set in the flow | |
 | static IR drop | at most 2% per rail | not run | |
 | `gather4_cycles` | at most 8.0 | 8.0 | bench `workload` |
