@@ -109,5 +109,5 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
      - ``zero_starve``
 
 The clock insertion estimate (about 300 to 330 ps against 350 ps) and the IR drop, which depends on
-strap widths and pitches, were not shown as faults. They are measured in the routed runs
-(:doc:`/runs`).
+strap widths and pitches, were not shown as faults. They are to be measured in the routed runs
+(runs/runs.rst).
