@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each fault below
 was shown with a failing case, and the plan was changed as given. A second reading of the plan found
-cases S1 to S4, which the specification settles. Each row names the testbench run (``+test=NAME``) or
+cases S1 to S5, which the specification settles. Each row names the testbench run (``+test=NAME``) or
 flow run that covers it. :doc:`verification` gives the runs and their results.
 
 .. list-table::
@@ -107,6 +107,13 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
      - medium
      - A zero beat that has waited 16 cycles takes the next admission cycle.
      - ``zero_starve``
+   * - S5
+     - After a long write stall, admission that resumed at one beat a cycle kept the words buffered
+       during the stall in front of every later beat, about 100 cycles after its transfer.
+     - high
+     - The rule binds every beat with ``smem_wr_ready`` at 1 from four edges before its transfer to
+       edge 9. After a stall, admission holds off until the buffered words leave room for it.
+     - ``split_stall`` (every beat checked, none exempted while the buffer drains)
 
 The clock insertion estimate (about 300 to 330 ps against 350 ps) and the IR drop, which depends on
 strap widths and pitches, were not shown as faults. They are to be measured in the routed runs

@@ -1,0 +1,106 @@
+DB ?= $(STAGE_DIR)/final.odb
+FLOORPLAN_DB ?= $(STAGE_DIR)/floorplan.odb
+BASE_DB ?= $(GCU_BUILD)/base/$(notdir $(DB))
+STRIP_DB ?= $(GCU_BUILD)/strip/$(notdir $(DB))
+CLOCK_BAD_SOURCE ?= $(STAGE_DIR)/cts.odb
+CLOCK_CORNERS = SS TT FF
+# sign-off's extracted parasitics, SS.spef, TT.spef and FF.spef; without them the clock check
+# extracts from a routed database or estimates from placement
+SIGNOFF_PARASITICS = $(GCU_ROOT)/build/signoff/gcu-$(VARIANT)/parasitics
+SPEF_DIR ?=
+
+CHECKS_DIR = $(GCU_ROOT)/build/checks
+CHECK_DIR = $(CHECKS_DIR)/$(VARIANT)
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) GCU_ROOT=$(GCU_ROOT) GCU_BUILD=$(GCU_BUILD) VARIANT=$(VARIANT) SDC_FUNC=$(SDC_FUNC)
+CHECK_OPENROAD = timeout 2h openroad -no_init -no_splash -threads $(THREADS) -exit
+CHECK_SCRIPTS = $(GCU_ROOT)/scripts
+
+# $(1) log, $(2) command. The check's own lines are shown and the tool's output stays in the
+# log. The shell variable status holds the outcome.
+define session
+{ $(2); } > $(1) 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|clock|utilization|slvt|pins)[ :]|^\[ERROR|^Error' $(1); \
+if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(1); then \
+  echo "FAIL $(notdir $(basename $(1))): stopped with status $$status, see $(1)"; status=1; fi
+endef
+
+# $(1) database, $(2) folder of parasitics or empty, $(3) log prefix; one session a corner
+define clock_sessions
+failed=0; for corner in $(CLOCK_CORNERS); do \
+  $(call session,$(CHECK_DIR)/$(3)_$$corner.log,cd $(CHECK_DIR) && $(CHECK_ENV) CHECK_DB=$(abspath $(1)) CORNER=$$corner \
+    $(if $(2),SPEF=$(abspath $(2))/$$corner.spef) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/clock_check.tcl); \
+  [ $$status -eq 0 ] || failed=1; \
+done
+endef
+
+# $(1) case script, $(2) source database, $(3) bad database
+make_bad = $(CHECK_ENV) SOURCE_DB=$(abspath $(2)) BAD_DB=$(3) \
+  $(CHECK_OPENROAD) $(GCU_ROOT)/tests/cases/$(1) > $(3:.odb=.log) 2>&1 || { echo "$(1) failed, see $(3:.odb=.log)"; exit 1; }
+
+.PHONY: clock-check clock-check-bad utilization-check utilization-check-bad slvt-check slvt-check-bad \
+  pin-compare pin-compare-bad
+
+clock-check: $(CHECK_SCRIPTS)/clock_check.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call clock_sessions,$(DB),$(SPEF_DIR),clock); exit $$failed
+
+# one tracker bank's read clock made late must fail every corner, on that pin
+clock-check-bad: $(CHECK_SCRIPTS)/clock_check.tcl $(GCU_ROOT)/tests/cases/clock_late_macro.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call make_bad,clock_late_macro.tcl,$(CLOCK_BAD_SOURCE),$(CHECK_DIR)/clock_late_macro.odb)
+	@$(call clock_sessions,$(CHECK_DIR)/clock_late_macro.odb,,clock_late_macro); \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECK_DIR)/clock_late_macro_$$corner.log; \
+	  grep -q "^FAIL clock $$corner: insertion" $$log && grep -q "^clock $$corner: latest .* at u_tracker.*/rclk," $$log || \
+	    { echo "the clock check did not refuse the late macro clock at $$corner for that reason"; exit 1; }; \
+	done
+	@echo "the clock check refused the late macro clock at every corner"
+
+utilization-check: $(CHECK_SCRIPTS)/utilization.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call session,$(CHECK_DIR)/utilization.log,$(CHECK_ENV) FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) \
+	  CHECK_DB=$(abspath $(DB)) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/utilization.tcl); exit $$status
+
+# a core cut 8 um short must fail the floorplan's utilization
+utilization-check-bad: $(CHECK_SCRIPTS)/utilization.tcl $(GCU_ROOT)/tests/cases/utilization_short_core.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call make_bad,utilization_short_core.tcl,$(FLOORPLAN_DB),$(CHECK_DIR)/utilization_short_core.odb)
+	@$(call session,$(CHECK_DIR)/utilization_short_core_check.log,$(CHECK_ENV) \
+	  FLOORPLAN_DB=$(CHECK_DIR)/utilization_short_core.odb CHECK_DB=$(abspath $(DB)) \
+	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/utilization.tcl); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL utilization .* at the floorplan" $(CHECK_DIR)/utilization_short_core_check.log; then \
+	  echo "the utilization check did not refuse the short core for that reason"; exit 1; fi
+	@echo "the utilization check refused the short core"
+
+slvt-check: $(CHECK_SCRIPTS)/slvt_share.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call session,$(CHECK_DIR)/slvt.log,CHECK_DB=$(abspath $(DB)) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/slvt_share.tcl); \
+	exit $$status
+
+# two logic cells in five swapped to SLVT must fail the share
+slvt-check-bad: $(CHECK_SCRIPTS)/slvt_share.tcl $(GCU_ROOT)/tests/cases/slvt_heavy.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call make_bad,slvt_heavy.tcl,$(DB),$(CHECK_DIR)/slvt_heavy.odb)
+	@$(call session,$(CHECK_DIR)/slvt_heavy_check.log,CHECK_DB=$(CHECK_DIR)/slvt_heavy.odb \
+	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/slvt_share.tcl); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL slvt: .* are SLVT" $(CHECK_DIR)/slvt_heavy_check.log; then \
+	  echo "the SLVT check did not refuse the swapped cells for that reason"; exit 1; fi
+	@echo "the SLVT check refused the swapped cells"
+
+# the hand-off table: strip against base, by the file name of DB
+pin-compare: $(CHECK_SCRIPTS)/pin_compare.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@$(call session,$(CHECKS_DIR)/pin_compare.log,BASE_DB=$(abspath $(BASE_DB)) STRIP_DB=$(abspath $(STRIP_DB)) \
+	  PIN_TABLE=$(CHECKS_DIR)/pin_compare_$(basename $(notdir $(DB))).txt \
+	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/pin_compare.tcl); exit $$status
+
+# a north pin one track east and two east pins swapped must both be found
+pin-compare-bad: $(CHECK_SCRIPTS)/pin_compare.tcl $(GCU_ROOT)/tests/cases/pins_moved.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@$(call make_bad,pins_moved.tcl,$(STRIP_DB),$(CHECKS_DIR)/pins_moved.odb)
+	@$(call session,$(CHECKS_DIR)/pins_moved_check.log,BASE_DB=$(abspath $(BASE_DB)) STRIP_DB=$(CHECKS_DIR)/pins_moved.odb \
+	  PIN_TABLE=$(CHECKS_DIR)/pins_moved.txt $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/pin_compare.tcl); \
+	if [ $$status -eq 0 ] || ! grep -q "^pins: cmd_valid (north): moved" $(CHECKS_DIR)/pins_moved_check.log || \
+	    ! grep -q "^pins: the east pins are not in the base revision's order" $(CHECKS_DIR)/pins_moved_check.log; then \
+	  echo "the pin comparison did not find both changes"; exit 1; fi
+	@echo "the pin comparison refused the moved pins"
