@@ -99,3 +99,57 @@ check-floorplan-bad: place
 	  { cat $(STAGE_DIR)/bad_floorplan.rpt; echo "check_floorplan failed for another reason"; exit 1; }
 	@grep FAIL $(STAGE_DIR)/bad_floorplan.rpt
 	@echo "check_floorplan refused the bad floorplan"
+
+# clock tree, routing and the final database
+CORNER_SCRIPTS = $(FLOW_SCRIPTS) $(GCU_ROOT)/flow/corners.tcl
+CTS_INPUTS = $(STAGE_DIR)/place.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/cts.tcl \
+  $(GCU_ROOT)/flow/scan_reorder.tcl $(SDC_FUNC)
+GRT_INPUTS = $(STAGE_DIR)/cts.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/grt.tcl $(SDC_FUNC) \
+  $(GCU_ROOT)/flow/congestion_image.tcl
+DRT_INPUTS = $(STAGE_DIR)/grt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/drt.tcl
+FINISH_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
+
+.PHONY: cts grt drt finish gds
+
+cts: $(STAGE_DIR)/cts.stamp
+$(STAGE_DIR)/cts.stamp: place
+	$(call staged,$@,$(CTS_INPUTS),$(VARIANT),$(STAGE_DIR)/cts.odb,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log cts.log $(GCU_ROOT)/flow/cts.tcl)
+
+grt: $(STAGE_DIR)/grt.stamp
+$(STAGE_DIR)/grt.stamp: cts
+	$(call staged,$@,$(GRT_INPUTS),$(VARIANT),$(STAGE_DIR)/grt.odb,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log grt.log $(GCU_ROOT)/flow/grt.tcl && \
+	  { LAYOUT_DB=$(STAGE_DIR)/grt.odb LAYOUT_IMAGE=$(STAGE_DIR)/grt xvfb-run -a -s '-screen 0 1600x1200x24' \
+	    openroad -no_init -no_splash -no_settings -gui $(GCU_ROOT)/flow/congestion_image.tcl > $(STAGE_DIR)/grt_image.log 2>&1 || \
+	    echo "grt: the congestion picture failed, see grt_image.log"; })
+
+drt: $(STAGE_DIR)/drt.stamp
+$(STAGE_DIR)/drt.stamp: grt
+	$(call staged,$@,$(DRT_INPUTS),$(VARIANT),$(STAGE_DIR)/routed.odb,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log drt.log $(GCU_ROOT)/flow/drt.tcl)
+
+finish: $(STAGE_DIR)/finish.stamp
+$(STAGE_DIR)/finish.stamp: drt
+	$(call staged,$@,$(FINISH_INPUTS),$(VARIANT),$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log finish.log $(GCU_ROOT)/flow/finish.tcl && \
+	  $(call layout_image,$(STAGE_DIR)/final.odb,$(STAGE_DIR)/final))
+
+# GDS from the final DEF and the cell libraries' GDS; the register files have no layout view
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeregfile_32x46.lef \
+  $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeregfile_128x64.lef
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+gds: $(STAGE_DIR)/gds.stamp
+$(STAGE_DIR)/gds.stamp: finish
+	$(call staged,$@,$(STAGE_DIR)/finish.stamp,$(VARIANT) $(KIT_LEFS) $(KIT_GDS),$(STAGE_DIR)/final.gds,\
+	  cd $(STAGE_DIR) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(KIT)/KLayout/asap7.lyt --output $(STAGE_DIR)/klayout.lyt \
+	    --lef-files $(KIT_LEFS) --reference-dir $(STAGE_DIR) && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=gcu -rd in_def=$(STAGE_DIR)/final.def \
+	    -rd in_files='$(KIT_GDS)' -rd seal_file= -rd out_file=$(STAGE_DIR)/final.gds \
+	    -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(STAGE_DIR)/gds.log 2>&1)

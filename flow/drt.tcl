@@ -1,0 +1,16 @@
+source $::env(GCU_ROOT)/flow/kit.tcl
+source $::env(GCU_ROOT)/flow/corners.tcl
+set_thread_count $::env(THREADS)
+read_kit_corners $stage_dir/grt.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+free_scan_enable
+if {![grt::have_routes]} {
+  utl::error FLW 60 "grt.odb holds no global routes"
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc drt_violations.rpt -output_maze drt_maze.log -bottom_routing_layer M2 \
+  -top_routing_layer M7 -or_seed 1 -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file drt_antennas.rpt
+write_db $stage_dir/routed.odb
