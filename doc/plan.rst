@@ -133,6 +133,26 @@ every 40 um with ``BUFx12``, it takes four stages of about 25 ps each and the wi
 within the 120 ps trunk budget. The tree below the tap serves about 13,500 registers and 13 macros in
 four or five levels, within 230 ps.
 
+The tree is built in these steps (``flow/cts.tcl``):
+
+#. The register files' clock pins are taken off the clock net, so that the tree builder does not give
+   them a macro tree of their own.
+#. Each clock gate of more than 64 flops is copied, one copy for each group of about 32 flops found by
+   k-means on their locations, and each copy is placed at its group's centre. This takes a level off
+   the deepest gated branches.
+#. The tree builder makes the trunk from the port to the tap and the tree below it, with ``BUFx16f``
+   at the root and leaves of about 24 sinks. Its own balancing of gated branches is turned off.
+#. Each register file gets a ``BUFx16f`` leaf fed from the net above the nearest ungated leaf, placed
+   at its clock pins. Flops that hang on a net feeding clock gates get a buffer of their own.
+#. Leaves that arrive more than 40 ps before the 99th percentile of all leaves get ``BUFx4`` delay
+   buffers, one for each 20 ps of the difference.
+#. The trunk nets get a non-default rule of twice the width and twice the spacing on M4 to M7.
+#. The scan chains keep their flops but visit them leaf by leaf, so that most scan links lie within
+   one leaf and need no hold buffer.
+
+The global router has no layer range for a single net, so the trunk is routed on M4 to M7 like the
+rest of the clock, under its wider rule.
+
 Clock gates are ``ICGx1`` cells whose test enable is ``scan_en``. The ``shift`` mode holds ``scan_en``
 at 1 by case analysis, and ``func`` holds it at 0.
 

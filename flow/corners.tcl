@@ -42,3 +42,17 @@ proc write_reports {stage} {
   report_clock_skew -digits 1 > ${stage}_clock_skew.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${stage}_electrical.rpt
 }
+
+# Fill goes in before detailed routing, so that the router sees the decap cells. Each threshold
+# voltage has its own implant, so a gap takes fill of its neighbours' flavour.
+proc place_fill {} {
+  set masters {}
+  foreach vt {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $masters
+  global_connect
+  check_placement -verbose
+}

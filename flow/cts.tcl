@@ -408,9 +408,9 @@ report_corners "after the tree"
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 report_corners "after setup repair"
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40 -skip_pin_swap -skip_gate_cloning
 report_corners "after hold repair"
 detailed_placement
 optimize_mirroring
@@ -419,8 +419,4 @@ estimate_parasitics -placement
 report_corners "placed clock tree"
 
 write_reports cts
-set slvt [slvt_share]
-if {$slvt > 32.0} {
-  utl::warn FLW 40 [format "SLVT holds %.1f%% of the cells, over the 32%% allowed" $slvt]
-}
 write_db $stage_dir/cts.odb

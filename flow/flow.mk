@@ -122,7 +122,7 @@ $(STAGE_DIR)/grt.stamp: cts
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log grt.log $(GCU_ROOT)/flow/grt.tcl && \
 	  { LAYOUT_DB=$(STAGE_DIR)/grt.odb LAYOUT_IMAGE=$(STAGE_DIR)/grt xvfb-run -a -s '-screen 0 1600x1200x24' \
 	    openroad -no_init -no_splash -no_settings -gui $(GCU_ROOT)/flow/congestion_image.tcl > $(STAGE_DIR)/grt_image.log 2>&1 || \
-	    echo "grt: the congestion picture failed, see grt_image.log"; })
+	    echo "grt: the congestion picture failed (grt_image.log)"; })
 
 drt: $(STAGE_DIR)/drt.stamp
 $(STAGE_DIR)/drt.stamp: grt

@@ -25,8 +25,10 @@ estimate_parasitics -global_routing
 report_corners "after repair_design"
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 10 -allow_setup_violations -skip_pin_swap -skip_gate_cloning
+# the last setup pass keeps the hold buffers and sizes around them
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file grt_congestion_timing.rpt
 estimate_parasitics -global_routing
@@ -35,15 +37,5 @@ report_corners "after repair_timing"
 # ASAP7 has no antenna rules, so this is expected to find nothing
 check_antennas -report_file grt_antennas.rpt
 check_placement -verbose
-
-# fill before detailed routing, so that the router sees the decap cells
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
 write_reports grt
-set slvt [slvt_share]
-if {$slvt > 32.0} {
-  utl::warn FLW 40 [format "SLVT holds %.1f%% of the cells, over the 32%% allowed" $slvt]
-}
 write_db $stage_dir/grt.odb

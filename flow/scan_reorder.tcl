@@ -29,24 +29,24 @@ proc scan_load {net} {
   return ""
 }
 
-# the pin on a net that leads to a port, directly or through buffers
-proc port_load {net port} {
-  set block [ord::get_db_block]
-  set target [[$block findBTerm $port] getNet]
-  if {$net eq $target} {
-    return [$block findBTerm $port]
-  }
+# The pin that moves to the new last flop of a chain: the port itself when it hangs on the flop's
+# net, else the input of the buffer that drives the port alone. A buffer that also drives logic must
+# never move, or the logic would follow the chain.
+proc port_load {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [port_load $output $port] ne ""} {
-        return $iterm
-      }
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $bterm
     }
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 1} {
+      utl::error FLW 82 "$port is driven by [$inst getName], which is not a buffer of its own"
+    }
+    return [$inst findITerm A]
   }
-  return ""
+  utl::error FLW 83 "$port has no driver"
 }
 
 proc scan_reorder {chains} {
@@ -64,10 +64,7 @@ proc scan_reorder {chains} {
       lappend members $inst
       set net [[$inst findITerm QN] getNet]
     }
-    set tail [port_load $net "scan_out\[$chain\]"]
-    if {$tail eq ""} {
-      utl::error FLW 80 "chain $chain does not reach scan_out\[$chain\]"
-    }
+    set tail [port_load "scan_out\[$chain\]"]
     set head_si [[lindex $members 0] findITerm SI]
     set head_net [$head_si getNet]
 

@@ -71,7 +71,14 @@ with parasitics estimated from placement, from the stage log and its reports.
      - 420
      - -79
      - 9,853
-     - hold met, setup WNS -31.7 ps
+     - hold met, setup WNS -31.7 ps, equivalence failed
+   * - cts-9
+     - a chain's last link moves only a buffer that drives its port alone
+     - 352
+     - 420
+     - -79
+     - 9,853
+     - hold met, setup WNS -28.9 ps
 
 The stock tree (cts-1) put the register files on a macro tree of their own and clocked their pins up to
 430 ps after the flops, and hold repair ran out of buffers::
@@ -107,3 +114,17 @@ about 70 ps. The gated branches set it: the clock gates sit below a four-level t
 two levels of their own. The worst setup path after hold repair runs from ``l1_req_ready`` into a
 clock gate's enable, whose clock arrives about 170 ps before the flops' and which now carries two
 hold buffers.
+
+The sign-off equivalence check (``signoff run --only equiv``) failed on the cts-8 database::
+
+   FAIL  equiv        5 of 6 items passed, 171 s
+           fail registers: 182 of 17262 registers' next states differ from the synthesised netlist:
+           u_coalescer.entry_count[0][2], u_coalescer.entry_count[0][3], ...
+
+The same check passed on the placed database, on a copy with only the clock gates copied, and on a
+copy of the tree stage without the new scan order, and failed with it. When a chain's last flop
+changed, the pin that fed ``scan_out`` was moved to the new last flop. That pin was found through a
+repair buffer that also drove logic, and the logic moved with it. The pin that moves is now the port
+itself or the input of the port's own buffer, and the stage stops if the port has no buffer of its own.
+The check passed on the tree stage's database after the fix. Pin swapping and gate cloning in
+``repair_timing`` were turned off while the cause was sought; they are still off.
