@@ -77,7 +77,7 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
      - medium
      - No soft blockage in the buffer channel, only a partial blockage that caps its density near
        60%.
-     - placement density map, global-route overflow at the channel
+     - placement density map; no global-route overflow in grt-1 and route-2 (runs/runs.rst)
    * - S1
      - A half-1 beat of a line whose first two segments have no bytes in that half walks them anyway,
        so its last words arrive after edge 8. A beat that costs one write but four passes is booked at
@@ -116,5 +116,6 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
      - ``split_stall`` (every beat checked, none exempted while the buffer drains)
 
 The clock insertion estimate (about 300 to 330 ps against 350 ps) and the IR drop, which depends on
-strap widths and pitches, were not shown as faults. They are to be measured in the routed runs
-(runs/runs.rst).
+strap widths and pitches, were not shown as faults in the review. The first routed sign-off
+(runs/signoff-1.rst) measured 369.5 ps of insertion at the slow corner and 6.04% of drop, and both
+are open.

@@ -10,6 +10,15 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The clock port's own net is routed at the default width (see drt.tcl); a database routed before
+# that rule was dropped gets the net routed again here.
+set clock_port_net [[$block findBTerm clk] getNet]
+set reroute {}
+if {[$clock_port_net getNonDefaultRule] ne "NULL"} {
+  $clock_port_net setNonDefaultRule NULL
+  dict set reroute [$clock_port_net getName] $clock_port_net
+}
+
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -25,13 +34,14 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -allow_setup_violations -skip_pin_swap -skip_gate_cloning
 detailed_placement
 
 # The router keeps the wires of every net it is not told about, so each net on a new, moved or
 # resized cell loses its wires and is routed again.
-set touched {}
+set touched $reroute
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
@@ -51,7 +61,7 @@ utl::info FLW 90 "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file eco_congestion.rpt
 
 place_fill
-detailed_route -output_drc eco_violations.rpt -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 1 \
+detailed_route -output_drc eco_violations.rpt -or_seed 1 \
   -verbose 1
 check_antennas -report_file eco_antennas.rpt
 

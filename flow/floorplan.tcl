@@ -94,10 +94,16 @@ set tracker_channel 10.044
 set pin_channel 3.0
 set east_band 0.12
 
+# The register files' pins lie on M4 at multiples of 48 nm from the macro's origin, and M4's
+# tracks at multiples of 48 nm from the die's origin (plus 12 nm, the pins' half width). A macro
+# placed on the row grid alone had every pin between two tracks, and the detailed router could
+# not reach some of them (DRT-0255), so the origin also goes onto the 48 nm grid.
+set m4_pitch 0.048
+
 proc put_macro {inst x y orient} {
-  global margin row_height site_width
+  global margin row_height site_width m4_pitch
   set x [snap_down [expr {$margin + $x}] $site_width]
-  set y [snap_down [expr {$margin + $y}] $row_height]
+  set y [snap_down [snap_down [expr {$margin + $y}] $row_height] $m4_pitch]
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [micron $x] [micron $y]

@@ -107,9 +107,10 @@ CTS_INPUTS = $(STAGE_DIR)/place.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/cts.tcl
 GRT_INPUTS = $(STAGE_DIR)/cts.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/grt.tcl $(SDC_FUNC) \
   $(GCU_ROOT)/flow/congestion_image.tcl
 DRT_INPUTS = $(STAGE_DIR)/grt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/drt.tcl
-FINISH_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
+ECO_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/eco.tcl $(SDC_FUNC)
+FINISH_INPUTS = $(STAGE_DIR)/eco.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
 
-.PHONY: cts grt drt finish gds
+.PHONY: cts grt drt eco finish gds
 
 cts: $(STAGE_DIR)/cts.stamp
 $(STAGE_DIR)/cts.stamp: place
@@ -129,8 +130,14 @@ $(STAGE_DIR)/drt.stamp: grt
 	$(call staged,$@,$(DRT_INPUTS),$(VARIANT),$(STAGE_DIR)/routed.odb,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log drt.log $(GCU_ROOT)/flow/drt.tcl)
 
+# the last repairs on the routed database, with extracted parasitics
+eco: $(STAGE_DIR)/eco.stamp
+$(STAGE_DIR)/eco.stamp: drt
+	$(call staged,$@,$(ECO_INPUTS),$(VARIANT),$(STAGE_DIR)/eco.odb,\
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl)
+
 finish: $(STAGE_DIR)/finish.stamp
-$(STAGE_DIR)/finish.stamp: drt
+$(STAGE_DIR)/finish.stamp: eco
 	$(call staged,$@,$(FINISH_INPUTS),$(VARIANT),$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log finish.log $(GCU_ROOT)/flow/finish.tcl && \
 	  $(call layout_image,$(STAGE_DIR)/final.odb,$(STAGE_DIR)/final))

@@ -99,3 +99,45 @@ constrained and sdc on this run's floorplan database::
 Not run: clock tree, global and detailed routing, hold after the tree, IR drop, DRC and LVS.
 
 .. image:: base_placed_small.png
+
+cts-1 to cts-9: clock tree
+--------------------------
+
+The nine runs of the clock tree stage, from the stock tree to the one that the routing runs use, are
+recorded in :doc:`cts`. The last (cts-9) met hold with 9,853 hold buffers and ended at a setup WNS of
+-28.9 ps, TNS -686.5 ps, with the latest leaf at about 420 ps.
+
+grt-1: global route
+-------------------
+
+Global routing on M2 to M7 with the platform's adjustment of 0.25 on every layer routed 85,500 nets
+with no overflow. M3 is the busiest layer at 52% and M6 and M7 are almost free, so the
+adjustments were left alone. The congestion map is hottest along the south band of L1 pins and at
+the foot of the buffer macros' column, well below capacity::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              651502        257401           39.51%             0 /  0 /  0
+   M3              946597        495947           52.39%             0 /  0 /  0
+   M4              730192         92139           12.62%             0 /  0 /  0
+   M5              738339        111047           15.04%             0 /  0 /  0
+   M6              499946         37408            7.48%             0 /  0 /  0
+   M7              535880          7915            1.48%             0 /  0 /  0
+
+Repair on global-route parasitics took setup from -78.3 ps to +5.2 ps and kept hold met. The last
+setup pass keeps the hold buffers (``-skip_buffer_removal``) and only resizes around them::
+
+   [INFO FLW-0043] after global route: setup WNS -78.3 ps, TNS -2075.4 ps, hold WNS -6.2 ps, TNS -20.6 ps, SLVT 0.4%
+   [INFO FLW-0043] after repair_timing: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps, SLVT 0.5%
+
+The design then holds 84,434 cells, 10,353 of them hold buffers and 4,787 clock buffers, in
+16,896 um2 with the macros, 56% of the core. A first global route run stopped in its fill step
+(DPL-0050, no fill cell for the SLVT implant), and fill now takes cells of both flavours, before
+detailed routing.
+
+.. image:: base_grt_congestion.png
+
+route-1, route-2 and signoff-1
+------------------------------
+
+The detailed routing runs are recorded in :doc:`route` and the first full sign-off in
+:doc:`signoff-1`.
