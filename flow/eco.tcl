@@ -60,11 +60,10 @@ foreach net [dict values $touched] {
 utl::info FLW 90 "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file eco_congestion.rpt
 
-place_fill
-detailed_route -output_drc eco_violations.rpt -or_seed 1 \
-  -verbose 1
-check_antennas -report_file eco_antennas.rpt
-
 estimate_parasitics -global_routing
 report_corners "after the repair, estimated"
-write_db $stage_dir/eco.odb
+place_fill
+
+# The router crashed when started in this session, after the parasitics had been read, so it runs
+# in a session of its own (eco_route.tcl).
+write_db $stage_dir/eco_placed.odb

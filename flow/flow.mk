@@ -107,7 +107,8 @@ CTS_INPUTS = $(STAGE_DIR)/place.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/cts.tcl
 GRT_INPUTS = $(STAGE_DIR)/cts.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/grt.tcl $(SDC_FUNC) \
   $(GCU_ROOT)/flow/congestion_image.tcl
 DRT_INPUTS = $(STAGE_DIR)/grt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/drt.tcl
-ECO_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/eco.tcl $(SDC_FUNC)
+ECO_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/eco.tcl $(GCU_ROOT)/flow/eco_route.tcl \
+  $(SDC_FUNC)
 FINISH_INPUTS = $(STAGE_DIR)/eco.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
 
 .PHONY: cts grt drt eco finish gds
@@ -134,7 +135,8 @@ $(STAGE_DIR)/drt.stamp: grt
 eco: $(STAGE_DIR)/eco.stamp
 $(STAGE_DIR)/eco.stamp: drt
 	$(call staged,$@,$(ECO_INPUTS),$(VARIANT),$(STAGE_DIR)/eco.odb,\
-	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl)
+	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl && \
+	  $(STAGE_ENV) $(OPENROAD) -log eco_route.log $(GCU_ROOT)/flow/eco_route.tcl)
 
 finish: $(STAGE_DIR)/finish.stamp
 $(STAGE_DIR)/finish.stamp: eco

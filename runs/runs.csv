@@ -8,6 +8,6 @@ place-3-strip,be13e40,placement,2.7,0.0,10.9,,,11410,54.2,strip of the same netl
 cts-9,dbb3219,clock tree,-28.9,-686.5,6.4,,,,,scratch build; leaves balanced; scan chains ordered by clock leaf; 9853 hold buffers
 grt-1,dbb3219,global route,5.2,0.0,10.0,0,,13649,56.0,scratch build; no overflow; 84434 cells
 route-1,dbb3219,detailed route,,,,0,,,,stopped at DRT-0255: register-file pins off the M4 tracks
-place-4,this commit,placement,0.8,0.0,,,,,49.0,macros on the 48 nm grid; ideal clock
-route-2,this commit,detailed route,-70.2,-154.2,-10.7,0,3,13602,56.5,global-route figures; 3 Rect Only markers on the clock port net
-signoff-1,this commit,sign-off,-98.6,-319,-1.5,0,3,13602,56.5,route-2 database before the ECO stage; SIGNOFF FAIL with rtl routing ir slack electrical record; IR 6.04%
+place-4,3c9447c,placement,0.8,0.0,,,,,49.0,macros on the 48 nm grid; ideal clock
+route-2,3c9447c,detailed route,-70.2,-154.2,-10.7,0,3,13602,56.5,global-route figures; 3 Rect Only markers on the clock port net
+signoff-1,3c9447c,sign-off,-98.6,-319,-1.5,0,3,13602,56.5,route-2 database before the ECO stage; OPEN: rtl routing ir slack electrical; IR 6.04%

@@ -1,9 +1,14 @@
 signoff-1: first full sign-off of the base revision
 ===================================================
 
-``signoff run signoff/gcu.toml`` ran every check on the route-2 database, taken through the final
-stage and the GDS step without the ECO stage. It ended SIGNOFF FAIL, with 23 checks passed. The
-misses are listed in ``signoff/pending``; with them listed, the verdict is SIGNOFF OPEN.
+``signoff run signoff/gcu.toml --record`` ran every check, in both modes and at the slow, typical
+and fast corners, on the route-2 database, taken through the final stage and the GDS step without the
+ECO stage. 23 checks passed, and rtl, routing, ir, slack and electrical were open under the rows of
+``signoff/pending``. The run wrote ``runs/signoff.csv``, and its only failure was the pending row for
+``record``, which had become stale and has been removed, so the verdict of this database is SIGNOFF
+OPEN::
+
+   SIGNOFF FAIL gcu-base (not signed off): 23 passed; failed: record; open: rtl, routing, ir, slack, electrical
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +36,7 @@ misses are listed in ``signoff/pending``; with them listed, the verdict is SIGNO
    * - clocks, sdc, constrained, exceptions, goals
      - passed (latency 325 ps, skew 72.7 ps, port skew 42.5 ps, clock slew 41.6 ps)
    * - record
-     - error: no recorded row yet
+     - figures written to ``runs/signoff.csv``
 
 The worst setup paths come from ``l1_rsp_data`` into ``u_return.beat_data``. Hold repair put up to
 eight ``BUFx2`` cells on each of these inputs, spread along the wire from the south pins, and some
