@@ -261,3 +261,11 @@ Test
 Every flop is a scan flop. The flow swaps the flops for scan flops after the floorplan and stitches them
 by placement into 32 chains, balanced within one flop, with no chain ending on the first stage of the
 reset synchronizer. The chains invert, since ``SDFHx1`` has only an inverted output.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``be13e40``. The first routed sign-off of the base revision
+(runs/signoff-1.rst) left no miss whose cause lies in the RTL, and the review cases S1 to S5 are met
+by it. A later RTL change needs a reason from a report, a review or a failing test, and the strip
+revision is built from this netlist.
