@@ -17,11 +17,11 @@ routed. The RTL is frozen (see below).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -98.6 ps (12 endpoints); +66 ps at TT at SS, extracted | `signoff-1` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -98.6 ps at SS (12 endpoints), +66 ps at TT, extracted | `signoff-1` |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | |
 | hold at SS and FF | no violation | -1.5 ps at FF, -0.3 ps at SS (2 endpoints) | `signoff-1` |
-| insertion delay | at most 350 ps | 369.5 ps at SS, 280.1 ps at TT, 237.2 ps at FF | `signoff-1` |
-| skew | at most 80 ps | 72.7 ps at SS, 55.7 ps at TT, 55.6 ps at FF | `signoff-1` |
+| insertion delay | at most 350 ps | 369.5 ps at SS, 280.1 ps at TT, 237.2 ps at FF | `clock-check` on `signoff-1` |
+| skew | at most 80 ps | 72.7 ps at SS, 55.7 ps at TT, 55.6 ps at FF | `clock-check` on `signoff-1` |
 | SLVT share | at most 32% of cells | 0.43% | `signoff-1` |
 | utilization | 49% base, 54% strip | 49.0% base outline, 56.5% routed; strip not routed | `place-4`, `signoff-1` |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7 | `signoff-1` |
@@ -35,7 +35,7 @@ routed. The RTL is frozen (see below).
 | bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | `signoff-1` |
 | coverage | 90% lines and branches | passed | `signoff-1` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `signoff-1` |
-| cells | about 50,000 | 71,205 after synthesis, 85,231 placed after routing, with `WINDOW_LINES` 16 | `signoff-1` |
+| cells | about 50,000 | 71,205 after synthesis, 86,304 placed after routing, with `WINDOW_LINES` 16 | `signoff-1` |
 
 Figures come from the runs recorded in [runs/](runs/runs.rst). `signoff-1` is `signoff run
 signoff/gcu.toml` on the routed base database of run `route-2`, before the ECO stage; runs/signoff-1.rst
@@ -46,8 +46,8 @@ the tracker's per-tag link and cost tables, and a window of 8 lines would save o
 
 ## RTL freeze
 
-The RTL is frozen as of commit be13e40, its last change. The routed runs, the review cases S1 to S5 and the failing checks
-call for no RTL change: every open item above lies in the flow (the clock tree's depth, the power
+The RTL is frozen as of commit be13e40, its last change. The routed runs, the review cases S1 to S5
+and the failing checks call for no RTL change: every open item above lies in the flow (the clock tree's depth, the power
 grid, repair on the routed database) or in synthesis naming. A later RTL change needs a reason from a
 report, a review or a failing test.
 
