@@ -109,7 +109,7 @@ GRT_INPUTS = $(STAGE_DIR)/cts.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/grt.tcl $
 DRT_INPUTS = $(STAGE_DIR)/grt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/drt.tcl
 ECO_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/eco.tcl $(GCU_ROOT)/flow/eco_route.tcl \
   $(SDC_FUNC)
-FINISH_INPUTS = $(STAGE_DIR)/eco.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
+FINISH_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
 
 .PHONY: cts grt drt eco finish gds
 
@@ -131,7 +131,8 @@ $(STAGE_DIR)/drt.stamp: grt
 	$(call staged,$@,$(DRT_INPUTS),$(VARIANT),$(STAGE_DIR)/routed.odb,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log drt.log $(GCU_ROOT)/flow/drt.tcl)
 
-# the last repairs on the routed database, with extracted parasitics
+# the last repairs on the routed database, with extracted parasitics; not yet in the chain to the
+# final database, since its detailed route has not completed (runs/route.rst)
 eco: $(STAGE_DIR)/eco.stamp
 $(STAGE_DIR)/eco.stamp: drt
 	$(call staged,$@,$(ECO_INPUTS),$(VARIANT),$(STAGE_DIR)/eco.odb,\
@@ -139,7 +140,7 @@ $(STAGE_DIR)/eco.stamp: drt
 	  $(STAGE_ENV) $(OPENROAD) -log eco_route.log $(GCU_ROOT)/flow/eco_route.tcl)
 
 finish: $(STAGE_DIR)/finish.stamp
-$(STAGE_DIR)/finish.stamp: eco
+$(STAGE_DIR)/finish.stamp: drt
 	$(call staged,$@,$(FINISH_INPUTS),$(VARIANT),$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log finish.log $(GCU_ROOT)/flow/finish.tcl && \
 	  $(call layout_image,$(STAGE_DIR)/final.odb,$(STAGE_DIR)/final))

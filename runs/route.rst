@@ -39,3 +39,21 @@ long wires with slews up to 157 ps::
 Detailed routing took 31 minutes and ended with the same 3 markers on the clock port's net, since the
 stage had started before the change to that net's rule. The last repairs, and the port net's new rule,
 are made by the ECO stage (``flow/eco.tcl``) on the routed database.
+
+eco-1: repair on the routed database
+------------------------------------
+
+The ECO stage (``flow/eco.tcl``) read the route-2 database with parasitics from OpenRCX, removed the
+fill, ran ``repair_design`` and ``repair_timing`` under an incremental global route, and took the wires
+off the 1,132 nets whose cells had been added, moved or resized::
+
+   [INFO FLW-0043] routed: setup WNS -88.6 ps, TNS -240.1 ps, hold WNS -10.2 ps, TNS -24.6 ps, SLVT 0.4%
+   [INFO FLW-0090] 1132 nets routed again
+   [INFO FLW-0043] after the repair, estimated: setup WNS 11.6 ps, TNS 0.0 ps, hold WNS -55.0 ps, TNS -7178.9 ps, SLVT 0.5%
+
+The hold figure is on global-route estimates, and was not checked on extracted parasitics. The detailed
+route then crashed (segmentation fault) in track assignment, first in the same session and then in a
+session of its own. A third try, with every signal wire taken off and all nets routed again along the
+new global routes, was still routing 11,437 markers after three passes when this record was written.
+Until the stage completes, the final database is made from the route-2 database without it, and the
+misses it was to repair stay in ``signoff/pending``.
