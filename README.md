@@ -64,7 +64,8 @@ Debian package `rumur`.
                      # placement, the floorplan check (and its failing case) and signoff --early
     make synth       # synthesis at the slow corner
     make place       # floorplan, power grid, scan and placement (VARIANT=base or strip)
-    make gds         # clock tree, routing, ECO, the final database and GDS
+    make gds         # clock tree, routing, the final database and GDS
+    make eco         # repairs on the routed database (its detailed route does not complete yet)
     make signoff     # the sign-off command on the final database, then the project's own checks
     make model       # the protocol models (not in CI)
 
