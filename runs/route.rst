@@ -54,6 +54,7 @@ off the 1,132 nets whose cells had been added, moved or resized::
 The hold figure is on global-route estimates, and was not checked on extracted parasitics. The detailed
 route then crashed (segmentation fault) in track assignment, first in the same session and then in a
 session of its own. A third try, with every signal wire taken off and all nets routed again along the
-new global routes, was still routing 11,437 markers after three passes when this record was written.
+new global routes, went from 43,190 markers to 11,437 in three passes, and its fourth pass had not
+ended after 20 minutes, so it was stopped. It ran with 12 threads, not the flow's 8.
 Until the stage completes, the final database is made from the route-2 database without it, and the
 misses it was to repair stay in ``signoff/pending``.
