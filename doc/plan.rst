@@ -80,10 +80,13 @@ synchronizer is ``gcu_sync``.
 Sizing parameter
 ----------------
 
-``WINDOW_LINES`` sets the coalescing window, from 8 to 32 lines, with 16 as the plan. The peak rate
-does not depend on it. It is the one parameter that moves the size of the design, at about a 41-bit
-line address, a 3-bit slot and the entry's state for each line, with a compare of each against every
-incoming segment.
+``WINDOW_LINES`` sets the coalescing window, from 8 to 32 lines. The peak rate does not depend on it.
+It is the one parameter that moves the size of the design, at about a 41-bit line address, a 3-bit slot
+and the entry's state for each line, with a compare of each against every incoming segment.
+
+The planned size was about 50,000 cells. Synthesis gave 71,487 cells at 16 lines and 68,623 at 8, so
+the window is set to 8 lines, the value in the range nearest the planned size. The rest of the design
+does not scale with the window, so the planned size is corrected to the measured 68,623 cells.
 
 Timing budgets
 --------------
@@ -232,10 +235,87 @@ Pins and frontage
 Area
 ~~~~
 
-The first estimate is 13,500 scan flops at 0.36 um2, 36,500 other cells at 0.08 um2 and 3,250 um2 of
+The synthesized netlist at 8 lines has 68,623 cells and 12,868 um2, of which 3,247 um2 are the
 macros (ten ``fakeregfile_128x64`` of 281 um2, one ``fakeregfile_64x64`` of 234 um2 and two
-``fakeregfile_32x46`` of 102 um2), about 11,000 um2 in all. At 49% the core is about 22,500 um2, near
-122 um wide by 184 um tall. The outline is set again from the first synthesis and at RTL freeze.
+``fakeregfile_32x46`` of 102 um2). A synthesis run that keeps each unit as a module of its own
+(``make synth-units``) divides it as follows. Its total is 1.9% above the flat netlist's, because
+logic is not shared across unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - cells
+     - area (um2)
+     - of which macros (um2)
+   * - ``gcu_tracker``
+     - 27,915
+     - 4,361
+     - 562
+   * - ``gcu_stage_buf``
+     - 9,751
+     - 3,547
+     - 2,248
+   * - ``gcu_return``
+     - 7,044
+     - 979
+     -
+   * - ``gcu_seq``
+     - 5,776
+     - 800
+     -
+   * - ``gcu_addr_gen``
+     - 5,152
+     - 703
+     -
+   * - ``gcu_coalescer``
+     - 4,120
+     - 657
+     -
+   * - ``gcu_smem_wr``
+     - 2,885
+     - 454
+     -
+   * - ``gcu_barrier``
+     - 2,646
+     - 352
+     -
+   * - ``gcu_index_fetch``
+     - 2,616
+     - 611
+     - 234
+   * - ``gcu_l1_req``
+     - 835
+     - 121
+     -
+   * - ``gcu_config``
+     - 661
+     - 85
+     -
+   * - ``gcu_cmd``
+     - 258
+     - 40
+     -
+   * - ``gcu_desc_queue``
+     - 209
+     - 184
+     - 204
+   * - ``gcu_sync`` and top level
+     - 70
+     - 5
+     -
+   * - total
+     - 69,938
+     - 12,899
+     - 3,247
+
+The outline is sized for the routed design at 49% (54% for the strip), counting cells, tap cells
+and macros and leaving out fill. Scan replacement, the clock tree, hold buffers and timing repair
+grow the cell area from synthesis to the routed database. In signoff-1 (16 lines) the synthesized
+cells, counted at the size of their scan flops, took 11,353 um2 and the routed cells 13,602 um2, a
+growth of 1.198. The floorplan stage applies that factor to the synthesized cell area, adds the
+macros and the tap cells, and sets the core at 1.5 times as tall as it is wide.
 
 Power grid
 ----------

@@ -61,7 +61,7 @@ Chunk c of a half h goes to tile word ``word[h + carry]`` at chunk position ``p 
 x(r)[1:0]``, where carry is 1 when ``d[1:0] + c[1:0]`` reaches 4. The chunk positions of one half are
 distinct, so the two words of a pass use disjoint lanes.
 
-.. list-table:: Window entry (``WINDOW_LINES`` entries, default 16)
+.. list-table:: Window entry (``WINDOW_LINES`` entries, default 8)
    :header-rows: 1
    :widths: 18 10 72
 

@@ -61,14 +61,14 @@ utilization-check: $(CHECK_SCRIPTS)/utilization.tcl
 	@$(call session,$(CHECK_DIR)/utilization.log,$(CHECK_ENV) FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) \
 	  CHECK_DB=$(abspath $(DB)) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/utilization.tcl); exit $$status
 
-# a core cut 8 um short must fail the floorplan's utilization
+# a final database whose core is cut 8 um short must fail
 utilization-check-bad: $(CHECK_SCRIPTS)/utilization.tcl $(GCU_ROOT)/tests/cases/utilization_short_core.tcl
 	@mkdir -p $(CHECK_DIR)
-	@$(call make_bad,utilization_short_core.tcl,$(FLOORPLAN_DB),$(CHECK_DIR)/utilization_short_core.odb)
+	@$(call make_bad,utilization_short_core.tcl,$(DB),$(CHECK_DIR)/utilization_short_core.odb)
 	@$(call session,$(CHECK_DIR)/utilization_short_core_check.log,$(CHECK_ENV) \
-	  FLOORPLAN_DB=$(CHECK_DIR)/utilization_short_core.odb CHECK_DB=$(abspath $(DB)) \
+	  FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)) CHECK_DB=$(CHECK_DIR)/utilization_short_core.odb \
 	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/utilization.tcl); \
-	if [ $$status -eq 0 ] || ! grep -q "^FAIL utilization .* at the floorplan" $(CHECK_DIR)/utilization_short_core_check.log; then \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL utilization .* on utilization_short_core.odb" $(CHECK_DIR)/utilization_short_core_check.log; then \
 	  echo "the utilization check did not refuse the short core for that reason"; exit 1; fi
 	@echo "the utilization check refused the short core"
 

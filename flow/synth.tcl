@@ -6,6 +6,16 @@ set top $::env(DESIGN_NAME)
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
+# Arrays of registers become flops word by word before the memory passes run: memory_share and
+# opt_mem_widen would otherwise merge a window array written in one cycle into a single wide word
+# (entry_line[0][655:0] for entry_line[15:0][40:0]), and the proof against the RTL could not pair
+# its registers.
+synth -top $top -run :coarse
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # the unit report keeps each top-level unit as a module of its own
 set by_unit [env_var_equals SYNTH_UNIT_REPORT 1]
 if { $by_unit } {

@@ -1,5 +1,5 @@
 module gcu #(
-  parameter WINDOW_LINES = 16
+  parameter WINDOW_LINES = 8
 ) (
   input clk,
   input rst_n,

@@ -1,5 +1,5 @@
 module gcu_coalescer #(
-  parameter WINDOW_LINES = 16
+  parameter WINDOW_LINES = 8
 ) (
   input clk,
   input reset,

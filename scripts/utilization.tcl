@@ -66,9 +66,10 @@ proc measure {path scan_twins} {
   return [expr {100.0 * ($area(cells) + $area(taps) + $area(macros)) / $core_area}]
 }
 
+# the floorplan figure is for information; the final database is judged
 set outline [measure $floorplan_db 1]
 set final [measure $final_db 0]
-set verdict [expr {abs($outline - $target($variant)) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "%s utilization %s: %.2f%% at the floorplan (target %.0f%%, within %.1f points), %.2f%% on %s" \
-  $verdict $variant $outline $target($variant) $tolerance $final [file tail $final_db]]
+set verdict [expr {abs($final - $target($variant)) <= $tolerance ? "PASS" : "FAIL"}]
+puts [format "%s utilization %s: %.2f%% on %s (target %.0f%%, within %.1f points), %.2f%% at the floorplan" \
+  $verdict $variant $final [file tail $final_db] $target($variant) $tolerance $outline]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,4 +1,4 @@
-# a floorplan whose core ends 8 um short of the north edge, rows included
+# a database whose core ends 8 um short of the north edge, rows included
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
