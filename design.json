@@ -43,7 +43,9 @@
       "tb/gcu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "rtl/gcu.v"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -36,7 +36,8 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
      - high
      - The tag goes to the coalescer from the pin flop in the handshake cycle, and the close registers
        at the next edge. The follower's record and link are written at the same edge.
-     - coalescer model (:doc:`models`), ``close_race``
+     - coalescer model (:doc:`models`), ``close_race``, ``merge`` (the first follower of a half in
+       the capture cycle, in every window entry)
    * - R4
      - A repeated aligned row merged into one tag needed two words through the same lanes in one cycle,
        and one copy was lost.

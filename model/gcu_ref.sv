@@ -1,7 +1,6 @@
 package gcu_ref;
 
   localparam int SMEM_BYTES = 262144;
-  localparam int WINDOW_LINES = 16;
   localparam int LINE_SEGMENTS = 4;
   localparam int HALF_WRITES = 4;
   localparam longint unsigned ADDRESS_MASK = 64'h0000_ffff_ffff_ffff;
@@ -85,6 +84,9 @@ package gcu_ref;
 
   class gcu_model;
 
+    // window depth of the unit under test
+    int window_lines;
+
     // configuration at the tail of the link
     longint unsigned default_stride [4];
     int swizzle_modes [4];
@@ -113,7 +115,8 @@ package gcu_ref;
     int line_requests [longint unsigned];
     window_entry_t window [$];
 
-    function new();
+    function new(int lines);
+      window_lines = lines;
       reset();
     endfunction
 
@@ -302,9 +305,15 @@ package gcu_ref;
       e.segments = 1;
       e.writes0 = s.cost0;
       e.writes1 = s.cost1;
-      window.push_back(e);
-      if (window.size() > WINDOW_LINES)
-        void'(window.pop_front());
+
+      // a segment past the caps takes over its line's entry in place, so the replacement order stays
+      if (found >= 0) begin
+        window[found] = e;
+      end else begin
+        window.push_back(e);
+        if (window.size() > window_lines)
+          void'(window.pop_front());
+      end
       line_requests[s.line] = line_requests.exists(s.line) ? line_requests[s.line] + 1 : 1;
     endfunction
 

@@ -136,6 +136,7 @@ module gcu_tb;
 
   gcu_model model;
   gcu_model planner;
+  int window_lines;
   longint unsigned prng;
   string test_name;
   int failures;
@@ -199,6 +200,11 @@ module gcu_tb;
   // index reads
   int reads_outstanding;
 
+  // zero beats in the L1's gaps
+  bit check_gaps;
+  bit [1:0] l1_shown;
+  int gap_refusals;
+
   // handshakes waiting for ready
   bit hold_read;
   logic [17:4] held_read_addr;
@@ -239,6 +245,24 @@ module gcu_tb;
     failures++;
     if (failures <= 30)
       $display("BENCH FAIL at edge %0d: %s", cycle, message);
+  endfunction
+
+  // the netlists that the bench also runs on keep no parameters, so the
+  // window depth is read from the default of the top's parameter
+  function automatic int design_window_lines();
+    int file;
+    string text;
+    int value;
+    file = $fopen("rtl/gcu.v", "r");
+    if (file == 0)
+      return 0;
+    while ($fgets(text, file) > 0)
+      if ($sscanf(text, " parameter WINDOW_LINES = %d", value) == 1) begin
+        $fclose(file);
+        return value;
+      end
+    $fclose(file);
+    return 0;
   endfunction
 
   function automatic void finish_run();
@@ -574,6 +598,15 @@ module gcu_tb;
     // l1 responses
     if (l1_rsp_valid)
       beats_offered++;
+
+    // a beat is refused only for a zero beat, planned when the L1 showed no beat two edges before
+    if (check_gaps && l1_rsp_valid && !l1_rsp_ready) begin
+      if (l1_shown[1])
+        fail("beat refused in a burst, with no gap before it for a zero beat");
+      else
+        gap_refusals++;
+    end
+    l1_shown = {l1_shown[0], l1_rsp_valid};
     if (l1_rsp_valid && l1_rsp_ready)
       record_beat();
 
@@ -901,6 +934,8 @@ module gcu_tb;
     u_l1.in_order = 1'b1;
     u_l1.half1_first = 1'b0;
     u_l1.hold = 1'b0;
+    u_l1.burst_cycles = 0;
+    u_l1.gap_cycles = 0;
     u_smem.read_ready_percent = 100;
     u_smem.read_latency_min = 2;
     u_smem.read_latency_max = 2;
@@ -921,6 +956,8 @@ module gcu_tb;
     u_l1.in_order = chance(20);
     u_l1.half1_first = chance(50);
     u_l1.hold = 1'b0;
+    u_l1.burst_cycles = 0;
+    u_l1.gap_cycles = 0;
     u_smem.read_ready_percent = between(40, 100);
     u_smem.read_latency_min = between(1, 3);
     u_smem.read_latency_max = between(3, 12);
@@ -1371,20 +1408,36 @@ module gcu_tb;
     send(f);
     merge_phase("followers in turn");
 
-    // twenty lines in turn, so that the window replaces lines before their followers arrive
+    // four lines more than the window in turn, so that the window replaces lines before their
+    // followers arrive, then two lines fewer, so that every follower merges
     phase_begin();
     u_l1.hold = 1'b1;
-    turn_list(20, '{0, 5, 2}, values);
-    f = plain(60, 1, 16);
+    turn_list(window_lines + 4, '{0, 5, 2}, values);
+    f = plain(values.size(), 1, 16);
     f.pitch = 64;
     void'(place(f, values, 0));
     send(f);
-    turn_list(14, '{4, 1, 6, 3}, values);
-    f = plain(56, 1, 16);
+    turn_list(window_lines - 2, '{4, 1, 6, 3}, values);
+    f = plain(values.size(), 1, 16);
     f.pitch = 64;
     void'(place(f, values, 0));
     send(f);
     merge_phase("window replacement");
+
+    // exactly as many lines as the window in turn, which all merge, then one more, which all miss
+    phase_begin();
+    u_l1.hold = 1'b1;
+    turn_list(window_lines, '{0, 5}, values);
+    f = plain(values.size(), 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    turn_list(window_lines + 1, '{1, 6}, values);
+    f = plain(values.size(), 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    merge_phase("window edge");
 
     // a follower that raises the highest cost, with the window advanced by five lines each time
     for (int n = 0; n < 16; n++) begin
@@ -1397,6 +1450,33 @@ module gcu_tb;
       send(f);
       merge_phase($sformatf("raise %0d", n));
     end
+
+    // first follower of a half, merged in the capture cycle of that half's first beat
+    // Its entry already holds a follower of the other half, and every other entry one of the
+    // captured half. The merge is the last row of each case, and an L1 latency of 2W - 11 cycles
+    // brings it into the capture cycle. The line ahead of each case moves the next case on by one
+    // entry, so that the merged line takes every entry in turn.
+    u_l1.in_order = 1'b1;
+    u_l1.latency_min = 2 * window_lines - 11;
+    u_l1.latency_max = 2 * window_lines - 11;
+    for (int half = 0; half < 2; half++)
+      for (int n = 0; n < window_lines; n++) begin
+        u_l1.half1_first = half[0];
+        values.delete();
+        values.push_back(8 * window_lines + 4 - 4 * half);
+        values.push_back(4 - 4 * half);
+        for (int k = 1; k < window_lines; k++) begin
+          values.push_back(8 * k + 4 - 4 * half);
+          values.push_back(8 * k + 4 * half);
+        end
+        values.push_back(5 - 4 * half);
+        values.push_back(4 * half);
+        f = plain(values.size(), 1, 16);
+        f.pitch = 16;
+        void'(place(f, values, 0));
+        send(f);
+        wait_idle(3000, $sformatf("first follower of half %0d, case %0d", half, n));
+      end
 
     check_rate("merge rate after the caps");
     check_all("merge");
@@ -1433,7 +1513,7 @@ module gcu_tb;
       u_l1.latency_max = latency;
       u_l1.in_order = latency > 9;
       u_l1.half1_first = latency[1];
-      turn_list(3 + latency % 7, '{0, 5, 1, 6}, values);
+      turn_list(3 + latency % 6, '{0, 5, 1, 6}, values);
       f = plain(values.size(), 1, 16);
       f.pitch = 64;
       void'(place(f, values, 16 * (latency % 4)));
@@ -1446,6 +1526,7 @@ module gcu_tb;
       wait_idle(3000, $sformatf("followers in turn, latency %0d", latency));
     end
     u_l1.in_order = 1'b1;
+
     check_rate("close_race rate after merges");
     check_all("close_race");
   endtask
@@ -1944,6 +2025,8 @@ module gcu_tb;
     int unsigned values [$];
     int zero_bar;
     longint beats_after;
+    longint accepted;
+    longint offered;
     calm();
     u_l1.latency_min = 16;
     u_l1.latency_max = 16;
@@ -1976,6 +2059,33 @@ module gcu_tb;
              beats_after);
     if (beats_after < 100)
       fail($sformatf("zero_starve: out-of-bounds row completed with only %0d beats of other traffic left", beats_after));
+
+    // out-of-bounds rows among aligned rows that the L1 offers in bursts of 5 cycles with gaps of 3,
+    // so that no zero beat waits 16 cycles and each must take a slot after a gap
+    u_l1.burst_cycles = 5;
+    u_l1.gap_cycles = 3;
+    accepted = beats_accepted;
+    offered = beats_offered;
+    gap_refusals = 0;
+    check_gaps = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      distinct_list(64, 100000, values);
+      for (int r = 3 + k; r < 64; r += 8)
+        values[r] = 32'h0004_0000 + r;
+      f = plain(64, 8, 128);
+      f.index_bound = 32'h0003_ffff;
+      f.bar_addr = 15'h0200 + 8 * k;
+      void'(place(f, values, 0));
+      send(f);
+    end
+    wait_idle(6000, "zero beats in gaps");
+    check_gaps = 1'b0;
+    accepted = beats_accepted - accepted;
+    offered = beats_offered - offered;
+    $display("zero_starve: %0d beats accepted in %0d cycles of offers, %0d refused after gaps", accepted, offered,
+             gap_refusals);
+    if (gap_refusals == 0)
+      fail("zero_starve: no beat was refused for a zero beat after a gap");
     check_all("zero_starve");
   endtask
 
@@ -2005,8 +2115,12 @@ module gcu_tb;
     send_percent = 100;
     bar_percent = 100;
     bar_hold_low = 1'b0;
-    model = new();
-    planner = new();
+    check_gaps = 1'b0;
+    l1_shown = 2'b00;
+    gap_refusals = 0;
+    window_lines = design_window_lines();
+    model = new(window_lines);
+    planner = new(window_lines);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2021,7 +2135,11 @@ module gcu_tb;
     index_store.delete();
     clear_scoreboard();
     calm();
-    $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d period %.3f ns window %0d lines", test_name, seed, period_ns, window_lines);
+    if (window_lines < 8 || window_lines > 32) begin
+      fail($sformatf("WINDOW_LINES of rtl/gcu.v read as %0d, outside 8 to 32", window_lines));
+      finish_run();
+    end
     power_up();
     case (test_name)
       "workload": test_workload();

@@ -30,6 +30,8 @@ module gcu_tb_l1 (
   bit in_order;
   bit half1_first;
   bit hold;
+  int burst_cycles;
+  int gap_cycles;
   longint unsigned prng;
 
   beat_t pending [$];
@@ -50,6 +52,8 @@ module gcu_tb_l1 (
     in_order = 1'b1;
     half1_first = 1'b0;
     hold = 1'b0;
+    burst_cycles = 0;
+    gap_cycles = 0;
     prng = 64'd7;
     showing = 1'b0;
     cycle = 0;
@@ -128,6 +132,10 @@ module gcu_tb_l1 (
         if (eligible(pending[i]))
           choices.push_back(i);
     end
+
+    // no new beat in the gaps between bursts
+    if (burst_cycles > 0 && cycle % (burst_cycles + gap_cycles) >= burst_cycles)
+      choices.delete();
     if (choices.size() == 0 || !chance(offer_percent)) begin
       for (int b = 0; b < 16; b++)
         data[32 * b +: 32] = random32();
