@@ -125,38 +125,74 @@ Clocking
 --------
 
 There is one clock, ``clk``, which enters at the north end of the east edge from the SM spine. Most
-flops and all wide buses are in the south-west, so the tree is a placed trunk of strong buffers on M6
-and M7, with double width and double spacing, from the entry to a tap near the centroid of the sinks.
-A conventional tree is built below the tap, with clock wires estimated on M5. The macros' clock pins
-join the register tree, not a separate macro tree, so that a macro is clocked with the registers that
-feed it and read it.
+registers and all wide buses lie west and south of the centre, so the tree has two parts. A trunk
+carries the clock from the entry to a root at the centroid of the registers, and a tree is built from
+that root only. The macros' clock pins join the register tree, not a separate macro tree, so that a
+macro is clocked with the registers that feed it and read it.
 
-The trunk runs about 70 um west and 90 um south on the base outline, about 160 um of wire. Repeated
-every 40 um with ``BUFx12``, it takes four stages of about 25 ps each and the wire delay between them,
-within the 120 ps trunk budget. The tree below the tap serves about 13,500 registers and 13 macros in
-four or five levels, within 230 ps.
+The insertion delay is at most 350 ps at every corner. At the slow corner a clock buffer stage costs
+25 to 45 ps, so the budget allows about eight stages from the pin to a register. It is spent as
+follows. The measured column is the clock tree stage's estimate in run cts-10, where clock wires are
+estimated on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - part
+     - budget at SS
+     - cts-10 at SS
+     - structure
+   * - trunk
+     - 80 ps
+     - 70 ps
+     - ``BUFx16f`` at the pin, about 190 um of wire under a rule of twice the width and spacing,
+       south along the east band and then west
+   * - root and tree
+     - 210 ps
+     - 185 to 236 ps
+     - the tree builder's root buffer, one buffer to the centre of the sinks, an H-tree of 8 and
+       16 branches and 174 leaves of up to 32 sinks within 30 um
+   * - clock gates
+     - 45 ps
+     - 26 to 43 ps
+     - one gate for each cluster of at most 12 registers, a sink of a leaf like a register
+   * - flop clock pin
+     - 15 ps
+     - 3 to 9 ps
+     - the gated net's wire and the pin's slew
+
+The stage log lists each level with its count and its arrival at SS (message FLW-0061). In cts-10 the
+registers' clock pins arrived from 300.8 to 357.8 ps on this estimate.
+
+Every cell of the tree is SLVT. In LVT the same tree arrived about 50 ps later at the slow corner.
+The flow estimates clock wires on M5, which read insertion about 30 ps longer than the sign-off's
+extraction of the routed wires in signoff-1 (400.3 ps against 369.5 ps).
 
 The tree is built in these steps (``flow/cts.tcl``):
 
 #. The register files' clock pins are taken off the clock net, so that the tree builder does not give
    them a macro tree of their own.
-#. Each clock gate of more than 64 flops is copied, one copy for each group of about 32 flops found by
-   k-means on their locations, and each copy is placed at its group's centre. This takes a level off
-   the deepest gated branches.
-#. The tree builder makes the trunk from the port to the tap and the tree below it, with ``BUFx16f``
-   at the root and leaves of about 24 sinks. Its own balancing of gated branches is turned off.
+#. Each clock gate with more than 12 flops is copied, one copy for each group of at most 12 flops found
+   by k-means on their locations, and each copy is placed at its group's centre and sized for its load
+   (``ICGx2`` to ``ICGx4``). No gate then needs a tree of its own, so no gated branch adds levels.
+#. The trunk buffer is placed 3 um inside the pin, and the trunk's net runs to the root.
+#. The tree builder builds the root net only, with the gates as sinks. Its own balancing of gated
+   branches is turned off.
 #. Each register file gets a ``BUFx16f`` leaf fed from the net above the nearest ungated leaf, placed
-   at its clock pins. Flops that hang on a net feeding clock gates get a buffer of their own.
+   at its clock pins. Flops that hang on a net feeding clock gates get a buffer of their own, so that
+   they arrive with the gated flops.
 #. Leaves that arrive more than 40 ps before the 99th percentile of all leaves get ``BUFx4`` delay
    buffers, one for each 20 ps of the difference.
-#. The trunk nets get a non-default rule of twice the width and twice the spacing on M4 to M7.
+#. The trunk net gets a non-default rule of twice the width and twice the spacing on M4 to M7. The
+   port's own net, 3 um long, keeps the default rule.
 #. The scan chains keep their flops but visit them leaf by leaf, so that most scan links lie within
    one leaf and need no hold buffer.
 
 The global router has no layer range for a single net, so the trunk is routed on M4 to M7 like the
 rest of the clock, under its wider rule.
 
-Clock gates are ``ICGx1`` cells whose test enable is ``scan_en``. The ``shift`` mode holds ``scan_en``
+Clock gates are ``ICG`` cells whose test enable is ``scan_en``. The ``shift`` mode holds ``scan_en``
 at 1 by case analysis, and ``func`` holds it at 0.
 
 The macros need 50 ps of hold on their inputs at every corner. The inputs of every macro come from
@@ -178,8 +214,10 @@ moving them.
    * - region
      - contents
    * - south band, about 10 um deep, western 90%
-     - L1 response pins and their flops from the west corner to about 75% of the width, then the L1
-       request pins and queue
+     - L1 response pins and their flops (a placement region) from the west corner to about 75% of
+       the width, then the L1 request pins and queue
+   * - west strip, 4.3 um wide, beside the staging buffer
+     - shared-memory write data and byte-enable registers, next to their pins (a placement region)
    * - west third, north of the south band
      - staging buffer: two columns of four macros with their pins facing each other across a channel
        of about 20 um that holds the decode, permute, lane and output registers; the lanes run

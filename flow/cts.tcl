@@ -28,10 +28,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 50 "clock pins of [dict size $macro_clock_pins] register files held off the tree"
 
-# clock gate cloning
-# A gate with hundreds of registers needs a deep tree of its own below it, which sets the insertion
-# delay. Such a gate is copied, one copy for each group of about 32 registers, and each copy is
-# placed at the centre of its group, found by a few rounds of k-means on the register locations.
+# clock gates at the leaf level
+# Each clock gate drives one leaf cluster and nothing below it adds a level. A gate with more
+# registers than a leaf holds is copied, one copy for each group of at most 24 registers, found
+# by a few rounds of k-means on the register locations, and each copy is placed at its group's
+# centre and sized for its load. The whole tree is SLVT: in LVT it arrived about 50 ps later.
+set leaf_size 12
+proc gate_master {sinks} {
+  if {$sinks <= 8} {
+    return ICGx2_ASAP7_75t_SL
+  } elseif {$sinks <= 16} {
+    return ICGx3_ASAP7_75t_SL
+  }
+  return ICGx4_ASAP7_75t_SL
+}
+
 proc cluster_centres {points count} {
   set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
   set centres {}
@@ -70,8 +81,13 @@ proc cluster_centres {points count} {
 }
 
 set clones 0
+set gates {}
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend gates $gate
+  }
+}
+foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set points {}
   foreach iterm [$gated getITerms] {
@@ -80,16 +96,21 @@ foreach gate [$block getInsts] {
       lappend points [list $x $y $iterm]
     }
   }
-  if {[llength $points] <= 64} continue
-  set count [expr {([llength $points] + 31) / 32}]
+  set count [expr {([llength $points] + $leaf_size - 1) / $leaf_size}]
+  if {$count <= 1} {
+    $gate swapMaster [[ord::get_db] findMaster [gate_master [llength $points]]]
+    continue
+  }
   lassign [cluster_centres $points $count] centres groups
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $centres $i] cx cy
+    set master [[ord::get_db] findMaster [gate_master [llength [lindex $groups $i]]]]
     if {$i == 0} {
+      $gate swapMaster $master
       $gate setLocation [expr {int($cx)}] [expr {int($cy)}]
       continue
     }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$i"]
+    set copy [odb::dbInst_create $block $master "[$gate getName]_copy$i"]
     $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
     $copy setPlacementStatus PLACED
     foreach pin {ENA SE CLK} {
@@ -105,22 +126,91 @@ foreach gate [$block getInsts] {
     }
     incr clones
   }
-  utl::info FLW 55 "[$gate getName]: [llength $points] registers split over $count gates"
 }
 global_connect
 detailed_placement
 utl::info FLW 56 "$clones clock gate copies"
 
-# trunk and tree
-# The clock enters at the north end of the east edge, far from the sinks in the south-west.
-# The root buffer and the buffers every 60 um along the way to the top of the tree form the
-# trunk. The builder's own balancing of gated branches added up to seven delay buffers at the top
-# of the ungated tree and overshot by about 150 ps, so the leaves are balanced below instead.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -distance_between_buffers 60 -sink_clustering_enable -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
-  -apply_ndr none -repair_clock_nets -no_insertion_delay
+# trunk
+# The clock enters at the north end of the east edge, and most registers lie in the south-west.
+# A strong buffer at the pin drives the trunk south along the east band and then west to the
+# root at the centroid of the registers, with one more buffer for every 200 um. The wide rule
+# keeps its wire delay low, and each buffer on the way would add about 40 ps. The tree is built
+# from the root only.
+set trunk_step 200.0
+set dbu [$block getDbUnitsPerMicron]
+set sx 0.0
+set sy 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr flops
+  }
+}
+set root_x [expr {$sx / $flops / $dbu}]
+set root_y [expr {$sy / $flops / $dbu}]
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set entry_x [expr {[$pin_box xMin] / double($dbu) - 3.0}]
+set entry_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set corner_y $root_y
+set path_length [expr {($entry_y - $corner_y) + ($entry_x - $root_x)}]
+set stages [expr {max(1, int(ceil($path_length / $trunk_step)))}]
+set step [expr {$path_length / $stages}]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set feed [port_net clk]
+set trunk {}
+for {set i 0} {$i < $stages} {incr i} {
+  set along [expr {$i == 0 ? 0.0 : $i * $step}]
+  if {$i == $stages - 1} {
+    set along $path_length
+  }
+  if {$along <= $entry_y - $corner_y} {
+    set x $entry_x
+    set y [expr {$entry_y - $along}]
+  } else {
+    set x [expr {$entry_x - ($along - ($entry_y - $corner_y))}]
+    set y $corner_y
+  }
+  set buffer [odb::dbInst_create $block $trunk_master "clkbuf_trunk_$i"]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "clknet_trunk_$i"]
+  $out setSigType CLOCK
+  if {$i == 0} {
+    foreach iterm [$feed getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  } else {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $out
+  lappend trunk $feed
+  set feed $out
+}
+set root_net $feed
+utl::info FLW 54 [format "trunk of %d buffer stages from (%.1f, %.1f) to the root at (%.1f, %.1f) um, centroid of %d registers" \
+  $stages $entry_x $entry_y $root_x $root_y $flops]
+detailed_placement
+
+# tree below the root
+# Only the root net is built. The clock gates are sinks of it like the registers, and their
+# leaf nets need no buffers. Leaves of 32 sinks within 30 um, and buffers no closer than 100 um
+# on the branches, gave the fewest levels.
+clock_tree_synthesis -clk_nets [$root_net getName] \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -distance_between_buffers 100 -sink_clustering_enable -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 30 -apply_ndr none -repair_clock_nets -no_insertion_delay
 
 # ungated leaves: nets reached from clk through clock buffers alone that clock flops
 set leaves {}
@@ -194,7 +284,7 @@ foreach {name pins} $macro_clock_pins {
     utl::error FLW 52 "no ungated clock leaf found"
   }
   set sibling [driver_iterm $best]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set input [[[$sibling getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $master "clkbuf_regfile_[incr regfile_leaves]"]
   $buffer setLocation [expr {int($px)}] [expr {int($py)}]
@@ -297,7 +387,7 @@ proc split_mixed_leaves {} {
     set driver [[driver_iterm $net] getInst]
     set master [$driver getMaster]
     if {![string match BUF* [$master getName]]} {
-      set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+      set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
     }
     set buffer [odb::dbInst_create $block $master "clkbuf_split_[incr split]"]
     lassign [$driver getLocation] x y
@@ -359,40 +449,14 @@ balance_leaves 40 20 BUFx4_ASAP7_75t_L
 detailed_placement
 
 # trunk rule
-# From the port, each net with a single clock buffer as its load belongs to the trunk; the first
-# net that branches is the tap. The trunk gets twice the width and twice the spacing.
+# The trunk nets get twice the width and twice the spacing. The port's own net keeps the default
+# rule, since a wide wire at the pin broke the M5 rules there.
 create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set net [port_net clk]
-set trunk {}
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    break
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-    break
-  }
-  lappend trunk $net
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal]} {
-      set net [$output getNet]
-    }
-  }
-}
-foreach trunk_net $trunk {
+foreach trunk_net [concat [lrange $trunk 1 end] [list $root_net]] {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
-lassign [driver_location $net] tap_x tap_y
-utl::info FLW 54 [format "trunk of %d nets, tap net %s driven at (%.1f, %.1f) um" [llength $trunk] \
-  [$net getName] [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}]]
-odb::dbStringProperty_create $block gcu_clock_tap [$net getName]
+odb::dbStringProperty_create $block gcu_clock_tap [$root_net getName]
 detailed_placement
 
 scan_reorder 32
@@ -408,10 +472,129 @@ report_corners "after the tree"
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# levels of the tree
+# Level 0 is the port's net. Each clock buffer or gate is one level below the cell that drives
+# it, and each register or register file one level below its leaf driver.
+proc clock_levels {} {
+  set levels {}
+  set nets [list [list [port_net clk] 0]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        dict lappend levels [expr {$level + 1}] [list sink [get_property $pin arrival_max_rise]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+          dict lappend levels [expr {$level + 1}] [list cell [get_property $pin arrival_max_rise]]
+          lappend nets [list [$output getNet] [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  foreach level [lsort -integer [dict keys $levels]] {
+    set cells {}
+    set sinks {}
+    foreach entry [dict get $levels $level] {
+      lassign $entry kind arrival
+      if {$kind eq "cell"} {
+        lappend cells $arrival
+      } else {
+        lappend sinks $arrival
+      }
+    }
+    set line "level $level:"
+    if {[llength $cells]} {
+      append line [format " %d cells, outputs at %.1f to %.1f ps;" [llength $cells] \
+        [tcl::mathfunc::min {*}$cells] [tcl::mathfunc::max {*}$cells]]
+    }
+    if {[llength $sinks]} {
+      append line [format " %d sinks at %.1f to %.1f ps" [llength $sinks] \
+        [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks]]
+    }
+    utl::info FLW 61 $line
+  }
+}
+
+# hold endpoints by class, before repair
+# Endpoints are read pin by pin, and a path is traced only for a failing data pin, to find
+# whether it starts at a port.
+proc hold_classes {} {
+  set counts [dict create scan_link 0 port_input 0 register_file 0 functional 0 port_output 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      set pins {D SI}
+    } elseif {[string match fakeregfile* $master]} {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend pins [[$iterm getMTerm] getName]
+        }
+      }
+    } else {
+      continue
+    }
+    foreach name $pins {
+      set pin [get_pins -quiet "[$inst getName]/$name"]
+      if {$pin eq "" || [get_property $pin slack_min] >= 0} continue
+      if {$name eq "SI"} {
+        dict incr counts scan_link
+      } elseif {[string match fakeregfile* $master]} {
+        dict incr counts register_file
+      } else {
+        set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+        if {[get_property [get_property $path startpoint] is_port]} {
+          dict incr counts port_input
+        } else {
+          dict incr counts functional
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[get_property $port slack_min] < 0} {
+      dict incr counts port_output
+    }
+  }
+  set line "hold endpoints by class:"
+  dict for {class count} $counts {
+    append line " $class $count"
+  }
+  utl::info FLW 62 $line
+}
+
+proc count_hold_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+clock_levels
+
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 report_corners "after setup repair"
+hold_classes
+
+# the kit's hold buffers give more delay for their area than the plain buffers
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40 -skip_pin_swap -skip_gate_cloning
 report_corners "after hold repair"
+utl::info FLW 63 "[count_hold_buffers] hold buffers"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

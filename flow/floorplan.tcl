@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set design_area [expr {$cell_area + $macro_area}]
+# The outline is sized for the routed design. Clock tree, hold and timing repair grew the cell
+# area by this factor from synthesis (with scan flops) to the routed database in signoff-1.
+set routed_growth 1.198
+set design_area [expr {$cell_area * $routed_growth + $macro_area}]
 
 # outline targets
 set utilization(base) 0.49
@@ -90,6 +93,7 @@ set macro_halo 0.540
 set stack_gap 1.080
 set south_band 10.260
 set staging_channel 20.034
+set west_strip 4.320
 set tracker_channel 10.044
 set pin_channel 3.0
 set east_band 0.12
@@ -120,19 +124,20 @@ proc macro_height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 }
 
-# Macro plan, in core coordinates of the base outline. The staging buffer stands in two columns
+# Macro plan, in core coordinates of the base outline. A strip along the west edge holds the
+# shared-memory write registers beside their pins. The staging buffer stands in two columns
 # of four with its pins facing the channel between them, lanes in order from the south, even
 # lanes in the west column. The tracker banks face west to the decode stage in that channel.
 proc place_macros {core_width core_height} {
   global staging_lanes tracker index_buffer descriptor_queue
-  global south_band stack_gap staging_channel tracker_channel
+  global south_band stack_gap staging_channel tracker_channel west_strip
   set lane_width [macro_width [lindex $staging_lanes 0]]
   set lane_height [macro_height [lindex $staging_lanes 0]]
-  set east_column [expr {$lane_width + $staging_channel}]
+  set east_column [expr {$west_strip + $lane_width + $staging_channel}]
   foreach inst $staging_lanes lane {0 1 2 3 4 5 6 7} {
     set y [expr {$south_band + ($lane / 2) * ($lane_height + $stack_gap)}]
     if {$lane % 2 == 0} {
-      put_macro $inst 0 $y MY
+      put_macro $inst $west_strip $y MY
     } else {
       put_macro $inst $east_column $y R0
     }

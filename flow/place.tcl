@@ -9,6 +9,93 @@ set block [ord::get_db_block]
 scan_swap
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# port register regions
+# The L1 response registers sit in the band south of the staging buffer, along their pins, and
+# the shared-memory write registers in the strip west of it. The wire from pin to flop is then
+# short, and any hold buffers on an input land at its flop.
+proc port_region {name cells x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set area 0.0
+  foreach inst $cells {
+    $region addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  utl::info FLW 44 [format "%s: %d registers, %.0f%% of (%.1f, %.1f) to (%.1f, %.1f) um" $name \
+    [llength $cells] [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}] $x1 $y1 $x2 $y2]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# registers within a few cells of a port, through its logic cone
+proc port_registers {patterns direction depth} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set found {}
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach other [$inst getITerms] {
+          set far [$other getNet]
+          if {$far eq "NULL" || [$far getSigType] ne "SIGNAL"} continue
+          if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next $far
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+
+proc property {name} {
+  return [[odb::dbStringProperty_find [ord::get_db_block] gcu_$name] getValue]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[string match u_stage_buf* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lappend lanes [$inst getBBox]
+  }
+}
+set lane_bottom [expr {[tcl::mathfunc::min {*}[lmap box $lanes {$box yMin}]] / double($dbu)}]
+set lane_top [expr {[tcl::mathfunc::max {*}[lmap box $lanes {$box yMax}]] / double($dbu)}]
+set lane_west [expr {[tcl::mathfunc::min {*}[lmap box $lanes {$box xMin}]] / double($dbu)}]
+
+set response_registers [port_registers {l1_rsp_data*} in 3]
+set response_east [expr {$core_left + 0.75 * [property base_core_width_um]}]
+port_region l1_response $response_registers $core_left $core_bottom $response_east \
+  [expr {$lane_bottom - 1.08}]
+
+set write_registers [port_registers {smem_wr_data* smem_wr_be*} out 3]
+port_region smem_write $write_registers $core_left $lane_bottom [expr {$lane_west - 0.54}] $lane_top
+
 # SLVT is kept for the last timing repair
 set_dont_use *_ASAP7_75t_SL
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
