@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 # The outline is sized for the routed design. Clock tree, hold and timing repair grew the cell
-# area by this factor from synthesis (with scan flops) to the routed database in signoff-1.
-set routed_growth 1.198
+# area by this factor from synthesis (with scan flops) to global route in grt-2.
+set routed_growth 1.079
 set design_area [expr {$cell_area * $routed_growth + $macro_area}]
 
 # outline targets
