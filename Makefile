@@ -8,6 +8,7 @@ SIGNOFF = signoff run signoff/gcu.toml
 include flow/flow.mk
 include flow/gate_checks.mk
 include flow/layout_checks.mk
+include flow/views.mk
 -include model/model.mk
 
 .PHONY: bench early ci signoff own-checks

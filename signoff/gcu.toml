@@ -1,4 +1,4 @@
-include = ["signoff/gcu.limits.toml", "signoff/outline-$variant.toml"]
+include = ["signoff/gcu.limits.toml", "signoff/outline-$variant.toml", "signoff/variant-$variant.toml"]
 name = "gcu-$variant"
 design = "design.json"
 
