@@ -334,11 +334,12 @@ Shared-memory writes
 Each write carries one 64-byte word. The order of writes is free, and writes of different rows or
 descriptors to the same bytes land in an unspecified order. The testbench keeps destinations apart.
 
-While ``smem_wr_ready`` is 1 from edge -4 to edge 9 around a beat's transfer at edge 0, every write
-that carries bytes of that beat has ``smem_wr_valid`` at 1 from edge 8 at the latest, so its transfer
-happens at edge 9 at the latest. This is the 8-cycle rule. The four edges before the transfer are there
-because admission is registered and sees ``smem_wr_ready`` through the input register, so a beat taken
-just after a stall ends was admitted under the stall's rule. Admission (``l1_rsp_ready``) keeps the
+While ``smem_wr_ready`` is 1 at edge -2 and from edge 0 to edge 9 around a beat's transfer at edge 0,
+every write that carries bytes of that beat has ``smem_wr_valid`` at 1 from edge 8 at the latest, so its
+transfer happens at edge 9 at the latest. This is the 8-cycle rule. Edge -2 is in the window because
+admission is registered and sees ``smem_wr_ready`` through the input register, so a beat taken just
+after a stall at edge -2 was admitted under the stall's rule. A stall at edge -1 alone does not release
+the beat from the rule, since admission keeps one edge for it. Admission (``l1_rsp_ready``) keeps the
 rule for every mix of merged, split and aligned traffic. While ``smem_wr_ready`` is 0 the staging
 buffer takes words until fewer than 3c + 2 of its 128 entries are free, where c is the highest
 outstanding cost, and only then does admission stop. When the stall ends, admission

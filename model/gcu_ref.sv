@@ -404,4 +404,50 @@ package gcu_ref;
 
   endclass
 
+  // admission with every half at cost 1, as in aligned traffic without merges or zero beats
+  class gcu_admission;
+    int finish;
+    int walk_free;
+    int bound;
+    int undecided;
+
+    function new();
+      finish = 0;
+      walk_free = 0;
+      bound = 0;
+      undecided = 0;
+    endfunction
+
+    // the decision made in one cycle, from the beat captured two edges before its end (folded),
+    // the beat captured at its start, the beat that l1_rsp_ready lets in at its end, and
+    // smem_wr_ready at its start
+    function bit decide(bit folded, bit captured, bit admitted, bit stalled);
+      int start;
+      int finish_known;
+      int walk_known;
+      bit admit;
+      finish_known = finish;
+      walk_known = walk_free;
+      if (folded) begin
+        start = finish > walk_free + 2 ? finish : walk_free + 2;
+        if (start < 2)
+          start = 2;
+        finish_known = start + 1;
+        walk_known = walk_free + 1;
+      end
+      undecided = int'(captured) + int'(admitted);
+      bound = finish_known + int'(stalled);
+      if (stalled)
+        admit = bound + 3 <= 126;
+      else
+        admit = bound <= 7 - undecided;
+      if (walk_known > 3 - undecided)
+        admit = 1'b0;
+      finish = bound > 0 ? bound - 1 : 0;
+      walk_free = walk_known > 0 ? walk_known - 1 : 0;
+      return admit;
+    endfunction
+
+  endclass
+
 endpackage

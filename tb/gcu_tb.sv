@@ -6,9 +6,10 @@ module gcu_tb;
   // outputs are checked at 0 from this sampled edge after rst_n falls
   localparam int QUIET_EDGE = 4;
   localparam int LATENCY_EDGES = 9;
-  // admission reacts to smem_wr_ready through registers, so the 8-cycle rule is checked only for
-  // beats that had smem_wr_ready at 1 for this many edges before their transfer as well
-  localparam int READY_LEAD = 4;
+  // admission sees smem_wr_ready through a register, so the 8-cycle rule is checked only for beats
+  // that also had smem_wr_ready at 1 at this edge before their transfer. The edge between it and
+  // the transfer may stall, since the admission bound keeps one edge for that stall.
+  localparam int READY_LEAD = 2;
   localparam longint COUNT_LIMIT = 32768;
   localparam int COUNT_SLACK = 8;
   localparam int LIST_LOW = 32'h00100;
@@ -176,6 +177,7 @@ module gcu_tb;
   int error_beats;
   int zero_posts;
   longint latency_checks;
+  longint kept_edge_checks;
   bit described [int];
   longint writes_done;
   int row_bytes [longint];
@@ -199,6 +201,15 @@ module gcu_tb;
 
   // index reads
   int reads_outstanding;
+
+  // admission of aligned traffic against the decision table
+  gcu_admission admission;
+  bit check_admission;
+  bit admission_known;
+  bit admission_next;
+  bit [1:0] beats_seen;
+  bit ready_seen;
+  longint admission_refusals;
 
   // zero beats in the L1's gaps
   bit check_gaps;
@@ -343,10 +354,12 @@ module gcu_tb;
     bit candidate;
     bit met;
     bit bound;
+    bit kept;
     longint latest;
     candidate = 1'b0;
     met = 1'b0;
     bound = 1'b0;
+    kept = 1'b0;
     latest = 0;
     if (!beat_times.exists(key))
       return;
@@ -355,17 +368,22 @@ module gcu_tb;
         continue;
       candidate = 1'b1;
       latest = beat_times[key][i];
-      if (ready_low_edges(beat_times[key][i] - READY_LEAD, beat_times[key][i] + LATENCY_EDGES) != 0)
+      if (ready_low_edges(beat_times[key][i] - READY_LEAD, beat_times[key][i] - READY_LEAD) != 0
+          || ready_low_edges(beat_times[key][i], beat_times[key][i] + LATENCY_EDGES) != 0)
         met = 1'b1;
       else if (cycle <= beat_times[key][i] + LATENCY_EDGES) begin
         met = 1'b1;
         bound = 1'b1;
+        if (ready_low_edges(beat_times[key][i] - 1, beat_times[key][i] - 1) != 0)
+          kept = 1'b1;
       end
     end
     if (bound)
       latency_checks++;
+    if (bound && kept)
+      kept_edge_checks++;
     if (candidate && !met)
-      fail($sformatf("8-cycle rule: write to word %h carries line %h half %0d, whose beat was accepted at edge %0d with smem_wr_ready at 1",
+      fail($sformatf("8-cycle rule: write to word %h carries line %h half %0d, whose beat was accepted at edge %0d with smem_wr_ready at 1 two edges before it and from it on",
                      smem_wr_addr, key >> 1, key[0], latest));
   endfunction
 
@@ -609,6 +627,19 @@ module gcu_tb;
     l1_shown = {l1_shown[0], l1_rsp_valid};
     if (l1_rsp_valid && l1_rsp_ready)
       record_beat();
+
+    // the decision registered at this edge, from what the ports showed before it
+    if (check_admission) begin
+      if (admission_known && l1_rsp_ready != admission_next)
+        fail($sformatf("admission: l1_rsp_ready %b, the decision table gives %b (bound %0d, undecided beats %0d)",
+                       l1_rsp_ready, admission_next, admission.bound, admission.undecided));
+      admission_next = admission.decide(beats_seen[1], beats_seen[0], l1_rsp_ready, !ready_seen);
+      admission_known = 1'b1;
+      if (!admission_next)
+        admission_refusals++;
+    end
+    beats_seen = {beats_seen[0], l1_rsp_valid && l1_rsp_ready};
+    ready_seen = smem_wr_ready;
 
     // barrier posts
     if (hold_post && (!bar_valid || {bar_addr, bar_bytes, bar_err} != held_post))
@@ -1099,7 +1130,8 @@ module gcu_tb;
       fail($sformatf("%s: %0d tags still busy", what, busy_tags));
     $display("%s: %0d descriptors, %0d bytes, %0d writes, %0d line requests, %0d beats, %0d barriers checked",
              what, model.descriptors.size(), written, writes_done, requests_sent, beats_accepted, model.bar_total.size());
-    $display("%s: %0d line halves of writes held to the 8-cycle rule", what, latency_checks);
+    $display("%s: %0d line halves of writes held to the 8-cycle rule, %0d of them with smem_wr_ready at 0 at the edge before the beat",
+             what, latency_checks, kept_edge_checks);
     if (zero_posts != 0)
       $display("  note: %0d posts carried 0 bytes", zero_posts);
   endtask
@@ -1538,6 +1570,8 @@ module gcu_tb;
     longint start;
     longint accepted;
     longint offered;
+    longint kept;
+    string pattern;
     real rate;
     calm();
     u_l1.latency_min = 8;
@@ -1655,6 +1689,51 @@ module gcu_tb;
     cycles(40);
     u_l1.hold = 1'b0;
     wait_idle(2000, "heavy halves");
+
+    // aligned traffic brought to the admission limit, then a stall at the decision edge, with
+    // every decision checked against the table
+    calm();
+    u_l1.latency_min = 8;
+    u_l1.latency_max = 8;
+    admission = new();
+    admission_known = 1'b0;
+    admission_refusals = 0;
+    check_admission = 1'b1;
+    distinct_list(160, 100000, values);
+    f = plain(160, 8, 128);
+    void'(place(f, values, 0));
+    send(f);
+    accepted = beats_accepted;
+    while (beats_accepted - accepted < 30) begin
+      @(negedge clk);
+      if (cycle > RUN_CYCLES - 1000) begin
+        report_hang("stall at the decision edge");
+        finish_run();
+      end
+    end
+    kept = kept_edge_checks;
+    // one character a cycle: 1 ready, 0 smem_wr_ready low, g ready with no L1 beat offered. The
+    // first stall moves the words from the bypass to the buffer path, and the missing beat then
+    // takes the admission bound down to the real latency. Two single stalls bring the latency to
+    // the limit, two in a row raise the bound to 7, and the last stall falls on the edge at which
+    // admission, with one undecided beat, decides on the next beat.
+    pattern = "0111111g11111111110111110111110011011111111111111";
+    foreach (pattern[k]) begin
+      u_smem.write_hold_low = pattern[k] == "0";
+      u_l1.offer_percent = pattern[k] == "g" ? 0 : 100;
+      @(negedge clk);
+    end
+    u_smem.write_hold_low = 1'b0;
+    u_l1.offer_percent = 100;
+    wait_idle(4000, "stall at the decision edge");
+    check_admission = 1'b0;
+    kept = kept_edge_checks - kept;
+    $display("split_stall: %0d line halves held to the 8-cycle rule with a stall at the edge before the beat", kept);
+    $display("split_stall: %0d beats refused by the decision table", admission_refusals);
+    if (kept == 0)
+      fail("split_stall: no beat was held to the 8-cycle rule with a stall at the edge before it");
+    if (admission_refusals == 0)
+      fail("split_stall: admission never reached its limit");
 
     check_all("split_stall");
   endtask
@@ -2107,6 +2186,7 @@ module gcu_tb;
     last_flit_edge = 0;
     writes_done = 0;
     latency_checks = 0;
+    kept_edge_checks = 0;
     beats_accepted = 0;
     beats_offered = 0;
     requests_sent = 0;
@@ -2117,6 +2197,11 @@ module gcu_tb;
     bar_hold_low = 1'b0;
     check_gaps = 1'b0;
     l1_shown = 2'b00;
+    check_admission = 1'b0;
+    admission_known = 1'b0;
+    beats_seen = 2'b00;
+    ready_seen = 1'b0;
+    admission_refusals = 0;
     gap_refusals = 0;
     window_lines = design_window_lines();
     model = new(window_lines);
