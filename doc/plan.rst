@@ -132,38 +132,49 @@ macro is clocked with the registers that feed it and read it.
 
 The insertion delay is at most 350 ps at every corner. At the slow corner a clock buffer stage costs
 25 to 45 ps, so the budget allows about eight stages from the pin to a register. It is spent as
-follows. The measured column is the clock tree stage's estimate in run cts-10, where clock wires are
-estimated on M5.
+follows. The measured columns are the clock tree stage's estimate in run cts-11, where clock wires are
+estimated on M5, and the clock check on sign-off's extraction in signoff-2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 16 50
+   :widths: 18 12 14 14 42
 
    * - part
      - budget at SS
-     - cts-10 at SS
+     - cts-11 at SS
+     - signoff-2 at SS
      - structure
-   * - trunk
-     - 80 ps
-     - 70 ps
-     - ``BUFx16f`` at the pin, about 190 um of wire under a rule of twice the width and spacing,
-       south along the east band and then west
-   * - root and tree
-     - 210 ps
-     - 185 to 236 ps
-     - the tree builder's root buffer, one buffer to the centre of the sinks, an H-tree of 8 and
-       16 branches and 174 leaves of up to 32 sinks within 30 um
+   * - trunk and root
+     - 110 ps
+     - 106 ps
+     - 101 ps
+     - ``BUFx16f`` at the pin, about 180 um of wire under a rule of twice the width and spacing,
+       south along the east band and then west, and the tree builder's root buffer
+   * - tree
+     - 180 ps
+     - 143 to 187 ps
+     - 
+     - one buffer to the centre of the sinks, an H-tree of 8 and 16 branches and 171 leaves of up
+       to 32 sinks within 30 um
    * - clock gates
      - 45 ps
      - 26 to 43 ps
+     - 
      - one gate for each cluster of at most 12 registers, a sink of a leaf like a register
    * - flop clock pin
      - 15 ps
-     - 3 to 9 ps
+     - 3 to 15 ps
+     - 
      - the gated net's wire and the pin's slew
+   * - total
+     - 350 ps
+     - 299 to 368 ps
+     - 243 to 321 ps
+     -
 
-The stage log lists each level with its count and its arrival at SS (message FLW-0061). In cts-10 the
-registers' clock pins arrived from 300.8 to 357.8 ps on this estimate.
+The stage log lists each level with its count and its arrival at SS (message FLW-0061). The clock
+check splits the sign-off figure only into the trunk with the root (101.1 ps) and the tree below it
+(219.6 ps).
 
 Every cell of the tree is SLVT. In LVT the same tree arrived about 50 ps later at the slow corner.
 The flow estimates clock wires on M5, which read insertion about 30 ps longer than the sign-off's
@@ -358,13 +369,229 @@ macros and the tap cells, and sets the core at 1.5 times as tall as it is wide.
 Power grid
 ----------
 
-M1 carries the follow-pin rails. Straps run on M5 and M6, M5 also over the macros, where it meets their
-M4 rails. Sparse straps run on M7, and an M8 and M9 mesh sits above, whose M9 straps are the block's
-supply pins. Signals use M1 to M7 only.
+The supply enters over the M9 straps, which are the block's pins and run over the full height of
+the core. M1 and M2 carry the follow-pin rails. Straps on M5 and M6 feed the rails, M7 straps feed
+M5 and M6, and M8 and M9 form a dense mesh that carries only the supply. Each register file has a
+grid of its own that meets its M4 rails with M5 straps and takes their current up through M6 and M7
+to the M8 mesh. Signals use M2 to M7.
 
-The static drop must stay within 2% of the supply on each rail, with the block fed over its M9 pins.
-The analysis adds 2 mW for each ``fakeregfile_128x64`` and 1 mW for each smaller macro to the
-workload's power, 22 mW of macros in all. At the typical corner's 0.7 V, 2% is 14 mV.
+Current
+~~~~~~~
+
+The static drop must stay within 2% of 0.7 V, 14 mV on each rail, with the block fed over its M9
+pins. The grid is sized for 137 mW, which is 196 mA on each rail. Each macro draws its Liberty power
+(5.5 mW) and the specification's 2 mW for a 128x64 macro or 1 mW for a smaller one. The standard
+cells draw the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power (mW)
+     - current (mA)
+     - area (um2)
+     - density (uA/um2)
+   * - ``fakeregfile_128x64``, each of 10
+     - 7.5
+     - 10.7
+     - 281
+     - 38
+   * - ``fakeregfile_64x64``
+     - 6.5
+     - 9.3
+     - 234
+     - 40
+   * - ``fakeregfile_32x46``, each of 2
+     - 6.5
+     - 9.3
+     - 102
+     - 91
+   * - standard cells
+     - 42.1
+     - 60
+     - 30,470
+     - 2.0
+   * - block
+     - 137.0
+     - 196
+     - 33,714
+     - 5.8
+
+The register files draw 70% of the current from 10% of the core, and the descriptor queue's macros
+draw theirs at 45 times the density of the logic. They set the grid. At 2 uA/um2 the follow-pin
+rails and the M5 and M6 straps under the logic drop less than 1 mV, by hand. A single cell of high
+power is the exception, since the 18 nm rails (28 ohm/um for M1 and M2 together) must carry its
+current to the next M5 strap.
+
+Budget
+~~~~~~
+
+The flow aims at 10.5 mV (1.5%) in its own analysis on the placed database. The other 3.5 mV cover
+the changes up to the routed database: the clock tree, the repair buffers and the workload's
+activity. The 10.5 mV are shared along the path from the descriptor queue's macros to the M9 pins.
+The measured share of each layer group is the drop that disappears when the analysis sets that
+group's resistance to nearly zero (run ir-share).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - budget (mV)
+     - share at ``u_desc_queue.u_ram_low``, VSS (mV)
+     - share at ``u_index_fetch.u_ram``, VDD (mV)
+   * - M4 rails, V4 and the M2 to M4 stacks
+     - 4.0
+     - 3.2
+     - 2.9
+   * - M5, V5
+     - 1.5
+     - 0.5
+     - 0.9
+   * - M6, V6
+     - 1.5
+     - 0.7
+     - 0.9
+   * - M7, V7
+     - 1.0
+     - 0.5
+     - 0.5
+   * - M8, V8
+     - 1.5
+     - 0.5
+     - 1.5
+   * - reserve
+     - 1.0
+     -
+     -
+   * - total
+     - 10.5
+     - 4.7
+     - 5.9
+
+The entry into the macro takes the largest share. The analysis feeds a macro's current into each of
+its M4 rails at the macro's centre line. A rail is 0.096 um wide (5.1 ohm/um), and a crossing with
+a 0.12 um M5 strap holds two V4 cuts (5.9 ohm), so most of a rail's current leaves through the two or
+three straps nearest the centre. A ``fakeregfile_32x46`` has 11 rails of each net carrying 0.85 mA
+each. With a strap pair every 1.08 um, the entry costs about 3 mV. The larger macros have 18 or 44
+rails of each net, and a pair every 2.16 um gives the same share. M5 straps of 0.216 um take the
+kit's bar vias and cut the share by 1.1 mV (run ir-wide). They were left out, so that every via in
+the grid keeps a form that the former grid used and that the DRC of signoff-1 accepted.
+
+Each M5 strap over a macro meets an M6 strap every 2.16 um (32x46) or 4.32 um (the others) with two
+bar cuts, 0.74 ohm. The M6 straps carry the current at most 2.2 um sideways to M7 straps that run
+over every macro, two pairs on each, with 28 cuts to a crossing (0.29 ohm). The core grid's M5 to
+M7 stop at a macro grid, so these M7 straps are the macro's only way to the M8 mesh. M7 at 0.544 um
+(0.74 ohm/um) meets M8 every 5.4 um, which keeps its share near 0.5 mV.
+
+The M8 straps are 1.6 um wide and 5.4 um apart for each net, and the M9 straps 1.6 um and 10.8 um, so
+no M8 strap carries current more than 5.4 um to a pin. The M8 and M9 straps of the two nets stand
+1.1 um and 3.8 um apart, above the deck's 1.0 um for wide straps. The core's M7 straps move from
+21.6 um to 10.8 um for the logic between the macros.
+
+Grid
+~~~~
+
+Track shares count both nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch for each net (um)
+     - area
+     - tracks taken
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rows
+     - follow-pin rails
+   * - M5
+     - 0.12
+     - 5.4
+     - core
+     - 5.8%
+   * - M6
+     - 0.288
+     - 5.4
+     - core
+     - 12.4%
+   * - M7
+     - 0.544
+     - 10.8
+     - core
+     - 13.0%
+   * - M5
+     - 0.12
+     - 2.16 (1.08 over ``fakeregfile_32x46``)
+     - register files
+     - 14.4% (28.9%)
+   * - M6
+     - 0.288
+     - 4.32 (2.16 over ``fakeregfile_32x46``)
+     - register files
+     - 15.6% (31.1%)
+   * - M7
+     - 0.544
+     - 4.32
+     - register files
+     - 32.6%
+   * - M8
+     - 1.6
+     - 5.4
+     - core
+     - 59%, supply only
+   * - M9
+     - 1.6
+     - 10.8
+     - core, block pins
+     - 30%, supply only
+
+The macro grids cover each macro and its 0.54 um halo. Vias between M6 and M7 use a cut pitch of
+0.078 um and vias between M8 and M9 0.114 um, as the kit's deck needs.
+
+Results
+~~~~~~~
+
+The flow's own analysis (OpenROAD's ``analyze_power_grid``) computes the instance power in the timer
+at the slow corner with a global activity of 0.25, 42.1 mW in the cells and 137.0 mW in all with the
+specification's macro figures, and feeds the grid from the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - VDD
+     - VSS
+     - worst point
+   * - ir-before
+     - placed, former grid (21.6 um on M7 to M9)
+     - 41.4 mV (5.91%)
+     - 39.0 mV (5.57%)
+     - ``u_desc_queue.u_ram_low``
+   * - ir-after
+     - placed, this grid
+     - 6.6 mV (0.94%)
+     - 8.3 mV (1.18%)
+     - clock gate ``u_smem_wr.u_gate_output``
+   * - ir-routed
+     - routed in signoff-1, rebuilt with this grid
+     - 6.0 mV (0.86%)
+     - 4.7 mV (0.67%)
+     - ``u_index_fetch.u_ram``, ``u_desc_queue.u_ram_high``
+   * - signoff-2
+     - sign-off's own check on the routed base revision, at the workload's 130.7 mW
+     - 8.7 mV (1.25%), the worse rail
+     -
+     -
+
+With the former grid, ir-routed read 5.56% and 5.88% where signoff-1 measured 5.74% and 6.04%, so the
+flow's analysis reads about 3% of its value below sign-off. Before and after, the drop around the
+descriptor queue (VSS) is in runs/base_ir_before_queue.png and runs/base_ir_after_queue.png. The
+kit's DRC deck, run on the supply wiring alone, found no class of error that the former grid did
+not have, and removed its M8 and M9 spacing errors (straps 0.8 um apart). The block's drop uses 62%
+of the specification's 2% on the worse rail, which leaves the rest for the SM top.
 
 Reset
 -----
@@ -383,7 +610,7 @@ reset synchronizer. The chains invert, since ``SDFHx1`` has only an inverted out
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``be13e40``. The first routed sign-off of the base revision
-(runs/signoff-1.rst) left no miss whose cause lies in the RTL, and the review cases S1 to S5 are met
-by it. A later RTL change needs a reason from a report, a review or a failing test, and the strip
-revision is built from this netlist.
+The RTL is frozen as of commit ``b319ed9``, which set ``WINDOW_LINES`` to 8 to bring the design nearest
+its planned size (see Sizing parameter). Since then no report, review case or failing check has called
+for an RTL change. A later RTL change needs a reason from a report, a review or a failing test, and
+the strip revision is built from this netlist.

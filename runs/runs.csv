@@ -16,3 +16,8 @@ place-5,ac2de53,placement,1.2,0.0,,,,,49.0,outline sized with the signoff-1 grow
 cts-10,ac2de53,clock tree,-33.6,-576.6,5.7,,,,,designed tree in SLVT; clock pins 300.8 to 357.8 ps estimated at SS; 3255 hold buffers
 grt-2,0aa87e6,global route,17.0,0.0,0.4,0,,11790,45.2,corrected estimate; no slew or load violation; outline too large for 49% (growth 1.079)
 route-3,0aa87e6,detailed route,,,,0,0,11790,45.2,grt-2 database; 0 markers after 4 passes in 16 min
+place-6,43f5196,placement,,,,,,,49.0,outline from the grt-2 growth of 1.079; core 143.964 x 215.730 um; denser power grid
+cts-11,43f5196,clock tree,-29.9,-42.8,-3.7,,,,,clock pins 299.3 to 367.5 ps estimated at SS; 3257 hold buffers
+grt-3,43f5196,global route,12.9,0.0,4.9,0,,,,no overflow; no slew or load violation on the estimate
+route-4,43f5196,detailed route,,,,0,0,11849,49.2,0 markers
+signoff-2,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,route-4 database before the ECO stage; FAIL: hold 1 endpoint; slew 8 pins; clock pin slew 87.6 ps at TT; IR 1.25%; insertion 320.8 ps
