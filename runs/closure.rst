@@ -3,9 +3,10 @@ Closure of the base revision
 
 signoff-1 (route-2, ``WINDOW_LINES`` 16) ended SIGNOFF OPEN with seven classes of miss. The runs
 below took the design to ``WINDOW_LINES`` 8 (synth-3) and through a new outline, power grid, clock
-tree, port placement and global-route estimate (place-6, cts-11, grt-3, route-4), signed off as
-signoff-2, and then through the ECO stage (eco-3, signoff-3). Each class is described with the
-tool's lines, the cause, the fix and the figures before and after.
+tree, port placement and global-route estimate (place-6, cts-11, grt-3, route-4). The routed
+database was signed off as signoff-2 and again with ``--record`` as signoff-3, and then taken into
+the ECO stage (eco-3 and eco-4), whose detailed route did not complete. Each class is described with
+the tool's lines, the cause, the fix and the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ tool's lines, the cause, the fix and the figures before and after.
    * - hold at SS and FF
      - -1.5 ps at FF, 2 endpoints
      - -6.1 ps at SS, 1 endpoint (a scan port)
-     - fewer hold buffers by class; the last by the ECO stage
+     - fewer hold buffers by class; the last one open
    * - hold buffers
      - 9,853
      - 3,257
@@ -30,7 +31,7 @@ tool's lines, the cause, the fix and the figures before and after.
    * - slew
      - 28 pins over 0.32 ns
      - 8 to 31 pins, worst 0.346 ns at FF
-     - ``repair_design`` after the last repair; the rest in the ECO stage
+     - ``repair_design`` after the last repair; the rest open
    * - clock insertion at SS
      - 369.5 ps
      - 320.8 ps, skew 77.5 ps
@@ -38,7 +39,7 @@ tool's lines, the cause, the fix and the figures before and after.
    * - clock pin slew at TT
      - 41.6 ps
      - 87.6 ps at 375 pins
-     - clock gates upsized in the ECO stage
+     - open; clock gates to be upsized in the ECO stage
    * - routing markers
      - 3 Rect Only on M5
      - 0
@@ -139,7 +140,7 @@ signoff-2 failed the clock slew limit of 60 ps at TT::
 ``u_tracker.link[1][28]`` is clocked by an ``ICGx2`` whose 8 registers lie 20 by 39 um apart. The
 tree stage sized each gate by its register count alone, and a gate of few registers was not split
 however far apart they were. The ECO stage upsizes every clock gate whose worst clock pin exceeds
-72 ps at SS to ``ICGx5``. On signoff-2's extraction 214 gates exceeded 70 ps at SS, and the 375th
+72 ps at SS to ``ICGx5`` (181 gates in eco-3), but its route did not complete, so the miss stands. On signoff-2's extraction 214 gates exceeded 70 ps at SS, and the 375th
 worst clock pin read 83.6 ps at SS, where sign-off read 60 ps at TT.
 
 Hold
@@ -179,7 +180,8 @@ the scan enable of clock gates, lengthened in detailed routing::
 
    fail slew/func/FF: 31 pins over; worst _114084_/SE 0.3462 ns (at most 0.32)
 
-The ECO stage repairs them on the extracted parasitics.
+The ECO stage was to repair them on the extracted parasitics, and they stand, since its route did
+not complete.
 
 Routing
 -------
@@ -210,6 +212,35 @@ runs/correlation.rst compares the flow's estimate with sign-off's extraction of 
 route-2 ended at -70.2 ps in the flow and -98.6 ps in sign-off. With the corrected layer values and
 the constraints read again once the wires have parasitics, the estimate reads -87.9 ps. grt-3 then
 ended at +12.9 ps in the flow, and signoff-2 read +5.1 ps.
+
+ECO stage
+---------
+
+The ECO stage (``make eco``: flow/eco.tcl extracts the routed database with OpenRCX, flow/eco_route.tcl
+repairs and routes) was run twice on route-4 as eco-3 and eco-4, at the flow's 8 threads. It read
+route-4 on its own extraction as::
+
+   [INFO FLW-0093] routed, slow corner: setup WNS 5.1 ps, hold WNS -23.6 ps
+   [INFO FLW-0093] routed, fast corner: setup WNS 182.9 ps, hold WNS -19.8 ps
+
+The hold figure reads 17 ps worse than sign-off's, because the stage reads the constraints before the
+parasitics (see the correlation record). It upsized 181 clock gates, took the wires off the two
+scan-enable nets over their slew limit, and repaired setup and hold::
+
+   [INFO FLW-0096] 181 clock gates upsized for the slew at their registers
+   [INFO FLW-0043] after the repair, on extracted and estimated parasitics: setup WNS 11.6 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps, SLVT 2.6%
+   [INFO FLW-0090] 760 nets routed again
+
+Both times the detailed route stopped at the same pin, on a scan-enable net whose cells and wires the
+ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_tracker.free\[4\]$_SDFF_PP1_/SE does not have access point
+
+The flop and its neighbours stand where route-4 placed them. The stage now takes the wires off the
+net of such a pin and routes again, but in eco-4 it could not find the pin, since the error carries
+only its number and the session's log did not yet hold the line when it was read. The ECO stage
+therefore stays out of the chain to the final database, and its three misses (hold at one scan
+port, slew on the scan enable, clock pin slew) stay open with signoff-2's figures.
 
 Not run or not judged
 ---------------------
