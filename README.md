@@ -3,53 +3,69 @@
 `gcu` is the gather copy unit of a GPU shader core, one per SM. It copies tensor rows, picked by an
 index list in shared memory, from the L1 side into a tile in shared memory, and reports the bytes it
 has written to a transaction barrier. It is a flat ASAP7 block at 1.0 GHz with 13 two-port
-register-file macros. The specification is in [doc/](doc/index.rst), starting with the
-[plan](doc/plan.rst) and the [interface](doc/interface.rst).
+register-file macros and 68,623 cells after synthesis. The specification is in [doc/](doc/index.rst),
+starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
-The design is not signed off. The base revision has been taken through the clock tree, routing and
-GDS, and the full sign-off run on its routed database ends SIGNOFF OPEN: every miss is listed in
-[signoff/pending](signoff/pending) with its figure. The strip revision has been floorplanned but not
-routed. The RTL is frozen (see below).
+![base revision after routing, route-4](runs/base_routed_small.png)
 
-![base revision after routing](runs/base_routed_small.png)
+The design is not signed off. The base revision's routed database (route-4, commit 43f5196) passes
+every sign-off check but three: hold at one scan port (-6.1 ps at SS), slew on 8 scan-enable pins at
+SS (31 at FF) and clock pin slew at TT (87.6 ps against 60 ps at 375 pins). Those three were for the
+ECO stage, whose detailed route stops at DRT-1231, so they stand in [signoff/pending](signoff/pending)
+with their figures. Every own check passes on it. The strip revision has been placed and taken
+through the clock tree and global route, and passes `signoff --early`, but has not been signed off.
 
 ## Targets and results
 
-| target | required | measured | run |
-|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -98.6 ps at SS (12 endpoints), +66 ps at TT, extracted | `signoff-1` |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC | |
-| hold at SS and FF | no violation | -1.5 ps at FF, -0.3 ps at SS (2 endpoints) | `signoff-1` |
-| insertion delay | at most 350 ps | 369.5 ps at SS, 280.1 ps at TT, 237.2 ps at FF | `clock-check` on `signoff-1` |
-| skew | at most 80 ps | 72.7 ps at SS, 55.7 ps at TT, 55.6 ps at FF | `clock-check` on `signoff-1` |
-| SLVT share | at most 32% of cells | 0.43% | `signoff-1` |
-| utilization | 49% base, 54% strip | 49.0% base outline, 56.5% routed; strip not routed | `place-4`, `signoff-1` |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7 | `signoff-1` |
-| static IR drop | at most 2% per rail | 6.04% (VSS), 5.74% (VDD) | `signoff-1` |
-| DRC, LVS | no error beyond a stock block's | passed | `signoff-1` |
-| routing | no marker | 3 markers on the clock port's net | `signoff-1` |
-| slew | Liberty and SDC limits | 28 pins over 0.32 ns | `signoff-1` |
-| scan, reset | 32 chains flushed, no unknown control output | passed | own checks on `signoff-1` |
-| equivalence | final netlist equal to the synthesized one | passed; against the RTL not proved | `signoff-1` |
-| `gather4_cycles` | at most 8.0 | 8.0 | bench `workload` |
-| bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | `signoff-1` |
-| coverage | 90% lines and branches | passed | `signoff-1` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `signoff-1` |
-| cells | about 50,000 | 71,205 after synthesis, 86,304 placed after routing, with `WINDOW_LINES` 16 | `signoff-1` |
+Base revision, route-4 database (flow of commit 43f5196), signed off by `signoff run
+signoff/gcu.toml` as run signoff-2 and the project's own checks on its parasitics.
 
-Figures come from the runs recorded in [runs/](runs/runs.rst). `signoff-1` is `signoff run
-signoff/gcu.toml` on the routed base database of run `route-2`, before the ECO stage; runs/signoff-1.rst
-has its report.
+| target | required | measured |
+|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +5.1 ps at SS, +127.2 ps at TT, +163.8 ps at FF |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC |
+| hold at SS and FF | no violation | -6.1 ps at SS, -3.0 ps at FF, 1 to 2 endpoints (`scan_in[11]`) |
+| insertion delay | at most 350 ps | 320.8 ps at SS, 256.7 ps at TT, 223.1 ps at FF |
+| skew | at most 80 ps | 77.5 ps at SS, 66.1 ps at TT, 59.5 ps at FF |
+| clock pin slew | ASAP7 at most 60 ps at TT | 87.6 ps at 375 of 16,570 pins |
+| slew | Liberty and SDC limits (0.32 ns) | 8 pins over at SS, 31 at FF, worst 0.346 ns |
+| SLVT share | at most 32% of cells | 2.53% |
+| utilization | 49% base, 54% strip | 49.17% on the final database; strip 54.01% at the floorplan |
+| outline | die at most 35,300 um2 (base), 32,100 um2 (strip) | base 146.124 x 217.890 um, 31,839 um2; strip 132.678 x 217.890 um, 28,909 um2 |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7 |
+| static IR drop | at most 2% per rail | 1.25% (8.7 mV) on the worse rail |
+| DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers |
+| scan, reset | 32 chains flushed, no unknown control output | passed |
+| equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed |
+| `gather4_cycles` | at most 8.0 | 8.0 |
+| bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs |
+| coverage | 90% lines and branches | 100% and 100% |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (run b5) |
+| cells | about 50,000 planned | 68,623 after synthesis with `WINDOW_LINES` 8, 72,739 placed after routing |
 
-`WINDOW_LINES` stays at the plan's 16. The design is about 40% over the planned 50,000 cells, mostly in
-the tracker's per-tag link and cost tables, and a window of 8 lines would save only about 3,000 cells.
+Figures come from the runs recorded in [runs/](runs/runs.rst). [runs/closure.rst](runs/closure.rst)
+records how each class of miss of the first sign-off (signoff-1) was closed, and what stays open.
+
+`WINDOW_LINES` is 8, the value in its range of 8 to 32 that comes nearest the planned size (71,487
+cells at 16). The design is still about 37% over the planned 50,000 cells, mostly in the tracker's
+per-tag link and cost tables.
 
 ## RTL freeze
 
-The RTL is frozen as of commit be13e40, its last change. The routed runs, the review cases S1 to S5
-and the failing checks call for no RTL change: every open item above lies in the flow (the clock tree's depth, the power
-grid, repair on the routed database) or in synthesis naming. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen as of commit b319ed9, which set `WINDOW_LINES` to 8. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+## Known weaknesses
+
+- The ECO stage's detailed route stops at DRT-1231 on a pin of an untouched net, so the last hold,
+  slew and clock-slew misses are not repaired.
+- `make liberty-check` fails: the timing model's clock-to-output arcs read 11.7 to 14.8 ps later than
+  the block's own timing (route-2 database). The model has no OCV derate and a single, late,
+  clock-to-output arc.
+- Skew at SS is 77.5 ps against 80 ps.
+- The register files have only typical timing and power views, so their paths, the power and the IR
+  drop are estimates.
+- One mutant (`gcu_barrier.v:78`) survives; doc/verification.rst argues that no port case exists.
 
 ## Tools
 
@@ -66,6 +82,7 @@ Debian package `rumur`.
     make place       # floorplan, power grid, scan and placement (VARIANT=base or strip)
     make gds         # clock tree, routing, the final database and GDS
     make eco         # repairs on the routed database (its detailed route does not complete yet)
+    make views       # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
     make signoff     # the sign-off command on the final database, then the project's own checks
     make model       # the protocol models (not in CI)
 
