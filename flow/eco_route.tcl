@@ -147,7 +147,7 @@ repair_design
 foreach net [dict values $scan_nets] {
   $net setDoNotTouch 0
 }
-report_corners "after the repair, on extracted and estimated parasitics"
+report_corners "after the repair, on the routed parasitics"
 
 # only new and resized cells move
 set locked {}

@@ -18,7 +18,10 @@ through the clock tree and global route, and passes `signoff --early`, but has n
 ## Targets and results
 
 Base revision, route-4 database (flow of commit 43f5196), signed off by `signoff run
-signoff/gcu.toml` as run signoff-2 and the project's own checks on its parasitics.
+signoff/gcu.toml` as run signoff-2 and the project's own checks on its parasitics. signoff-3 ran the
+command again on the same database with `--record` and the bench of 3db8cb5, and wrote
+runs/signoff.csv: SIGNOFF OPEN, 25 checks passed, with slack, clocks and electrical open under
+signoff/pending.
 
 | target | required | measured |
 |---|---|---|
