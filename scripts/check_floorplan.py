@@ -133,8 +133,11 @@ def main():
         fail("the flow aims at %s%% utilization, not %.0f%%" % (target, TARGET_PCT[variant]))
     if record is not None and abs(float(record) - TARGET_PCT[variant]) > TOLERANCE_PCT:
         fail("outline utilization %.2f%%, target %.0f%%" % (float(record), TARGET_PCT[variant]))
-    if placed_pct < TARGET_PCT[variant] - TOLERANCE_PCT:
-        fail("placed utilization %.2f%% lies under the outline's" % placed_pct)
+    # the outline leaves room for the clock tree and the repair buffers still to come
+    if placed_pct > TARGET_PCT[variant] + TOLERANCE_PCT:
+        fail("placed utilization %.2f%% is over the target already" % placed_pct)
+    if placed_pct < TARGET_PCT[variant] - 5.0:
+        fail("placed utilization %.2f%% leaves more than the growth to routing" % placed_pct)
     base_width = float(prop(block, "base_core_width_um") or 0)
     if variant == "base":
         aspect = core_height / core_width
