@@ -12,8 +12,8 @@ place-4,3c9447c,placement,0.8,0.0,,,,,49.0,macros on the 48 nm grid; ideal clock
 route-2,3c9447c,detailed route,-70.2,-154.2,-10.7,0,3,13602,56.5,global-route figures; 3 Rect Only markers on the clock port net
 signoff-1,3c9447c,sign-off,-98.6,-319,-1.5,0,3,13602,56.5,route-2 database before the ECO stage; OPEN: rtl routing ir slack electrical; IR 6.04%
 synth-3,b319ed9,synthesis,,,,,,12868,,68623 cells with WINDOW_LINES 8 (71487 at 16 with the same script); register arrays mapped word by word
-place-5,ac2de53,placement,1.2,0.0,,,,,49.0,outline sized with the signoff-1 growth of 1.198; port register regions; ideal clock
-cts-10,ac2de53,clock tree,-33.6,-576.6,5.7,,,,,designed tree in SLVT; clock pins 300.8 to 357.8 ps estimated at SS; 3255 hold buffers
+place-5,a764594,placement,1.2,0.0,,,,,49.0,outline sized with the signoff-1 growth of 1.198; port register regions; ideal clock
+cts-10,a764594,clock tree,-33.6,-576.6,5.7,,,,,designed tree in SLVT; clock pins 300.8 to 357.8 ps estimated at SS; 3255 hold buffers
 grt-2,0aa87e6,global route,17.0,0.0,0.4,0,,11790,45.2,corrected estimate; no slew or load violation; outline too large for 49% (growth 1.079)
 route-3,0aa87e6,detailed route,,,,0,0,11790,45.2,grt-2 database; 0 markers after 4 passes in 16 min
 place-6,43f5196,placement,,,,,,,49.0,outline from the grt-2 growth of 1.079; core 143.964 x 215.730 um; denser power grid
