@@ -21,6 +21,7 @@ cts-11,43f5196,clock tree,-29.9,-42.8,-3.7,,,,,clock pins 299.3 to 367.5 ps esti
 grt-3,43f5196,global route,12.9,0.0,4.9,0,,,,no overflow; no slew or load violation on the estimate
 route-4,43f5196,detailed route,,,,0,0,11849,49.2,0 markers
 signoff-2,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,route-4 database before the ECO stage; FAIL: hold 1 endpoint; slew 8 pins; clock pin slew 87.6 ps at TT; IR 1.25%; insertion 320.8 ps
+eco-2,78644d6,ECO,10.6,0.0,5.0,,0,13605,56.5,route-2 database (WINDOW_LINES 16); repair on OpenRCX parasitics; 110 nets routed again; 3 scan-enable slew pins remain; not signed off
 eco-3,78644d6,ECO,11.6,0.0,5.2,,,,,route-4 database; without the retry; 181 clock gates upsized; 760 nets routed again; detailed route stopped at DRT-1231 on an untouched scan-enable pin
 eco-4,78644d6,ECO,11.6,0.0,5.2,,,,,as eco-3 with a retry on DRT-1231; the retry found no pin in the log and the stage stopped again
 signoff-3,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,route-4 database with --record and the bench of 3db8cb5; OPEN: hold 1 endpoint; slew; clock pin slew
