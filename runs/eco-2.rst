@@ -55,17 +55,22 @@ The ECO's own changes play no part. Routed again in a new session, the route-2 d
 markers at 0 through the first pass, while the same database after ``extract_parasitics`` alone
 reached 1,278,654 markers at 30% of that pass and crashed in the same way. The router is at fault
 on a valid wire in two places: it misreads the layer after a via that leads down, and its
-connectivity report overflows the stack. Two small cases show the first fault:
+connectivity report overflows the stack. These cases show the two faults:
 
 * ``tests/cases/router_ordered_wires.tcl`` places and routes a chain of 40 buffers and 40 gates on
   a 12 um die and writes the database before and after the extraction. Each is routed again in a
   session of its own (``CASE_DB=...``). The routed one ends with no marker, the extracted one with
   425 in the first pass and 426 in the second, most of them Rect Only on M3 and Min Area on M2.
 * In the block, the route-2 database with only the wire of ``smem_rd_rsp_data[36]`` in the
-  extracted order ends both passes with 20 markers (Short, Rect Only, Min Area and enclosure on M2 to M5),
-  where the unchanged database has none.
+  extracted order ends both passes with 20 markers (Short, Rect Only, Min Area and enclosure on
+  M2 to M5), where the unchanged database has none. The wire was copied in its extracted
+  encoding from the extracted database with odb's wire decoder and encoder.
+* The crash needs a broken net with a port. With the wires of the 1,505 port nets in the
+  extracted order and every other wire as routed, the first pass ended with 47,249 markers, the
+  check listed 210 pins not reached, and the router crashed on the first broken net,
+  ``l1_rsp_data[215]``.
 
-A second fault showed once the stage read the routed database afresh. ``repair_design`` stopped::
+A second problem showed once the stage read the routed database afresh. ``repair_design`` stopped::
 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2359/Y' and net 'net2359' at grid (105165, 86925): found route to 1 pins, expected 13
 
@@ -84,7 +89,7 @@ with that SPEF at both corners and does the repair and the route in one session:
    since those are the nets that ``repair_design`` rebuilds. The scan enable tree is kept out of
    the repair (below).
 #. ``repair_timing -setup`` with a 10 ps margin, ``repair_timing -hold`` with a 5 ps margin and
-   the hold cells freed as in the global-route stage, then ``repair_design``, all under an
+   the HB delay cells allowed as in the global-route stage, then ``repair_design``, all under an
    incremental global route.
 #. Every cell that kept its master is LOCKED around ``detailed_placement`` and PLACED again after
    it, so that only new and resized cells move.
@@ -97,7 +102,7 @@ The stage stops when the route leaves a marker. The extraction comes after ``wri
 reorders the wires of the session's database.
 
 Two trial runs of the new scripts shaped the last settings. In eco-2a the hold repair was allowed
-to break setup, and a 87 ps delay cell on ``l1_req_ready`` left -55.0 ps of setup after the route.
+to break setup, and an 87 ps delay cell on ``l1_req_ready`` left -55.0 ps of setup after the route.
 In eco-2b the hold repair kept setup, and ``repair_design`` buffered a 216 um leaf net of the scan
 enable tree at its driver. The new net had no parasitics during the repair (EST-0027), and once
 routed it reached 449.9 ps at the test enables of 13 clock gates, against the 320 ps limit. The
@@ -107,8 +112,9 @@ Figures
 -------
 
 Setup and hold are the flow's ``report_corners`` and ``worst_slack`` at each corner, on OpenRCX
-parasitics of the routed database before the repair and of ``eco.odb`` after it. The register
-files have only a typical view, so these figures are estimates.
+parasitics of the routed database before the repair and of ``eco.odb`` after it. The route-2
+column gives the route-2 database as the extraction of eco-2 read it, with the marker count of
+route-2. The register files have only a typical view, so these figures are estimates.
 
 ============================== ============ ============ ============ ============
 figure                         route-2      eco-2a       eco-2b       eco-2
@@ -124,8 +130,8 @@ markers, passes                3            727 to 0, 6  741 to 0, 7  805 to 0, 
 cells (no fill)                86,304       86,332       86,332       86,331
 ============================== ============ ============ ============ ============
 
-In eco-2 the repair resized 38 cells and added 27 (25 hold cells, one buffer for setup and one
-for slew). The three pins still over the limit are the test enables of the return path's clock
+In eco-2 the repair resized 38 cells and added 27 (25 hold buffers, one buffer for setup and
+one for slew). The three pins still over the limit are the test enables of the return path's clock
 gates, at 1.7 to 6.6 ps over, as before the ECO. The stage took 23.3 minutes: 1.9 for the
 extraction and 21.4 for ``eco_route.tcl``, of which pin access took 5.4 and the detailed route
 10.8. Its peak memory was 18.8 GB. In eco-1 the stage had taken the wires off 1,132 nets, and
