@@ -11,7 +11,7 @@ include flow/layout_checks.mk
 include flow/views.mk
 -include model/model.mk
 
-.PHONY: bench early ci signoff own-checks
+.PHONY: bench early ci signoff signoff-revision own-checks
 
 # testbench, lock and mutants on the RTL
 bench:
@@ -23,15 +23,27 @@ early: place
 
 ci: bench check-floorplan check-floorplan-bad early
 
-# the whole sign-off of one revision: the command, then the project's own checks, each run even
-# when an earlier one fails
+# The whole sign-off: for each revision, the build to GDS with its ECO stage, the command, then
+# the project's own checks, each run even when an earlier one fails. The strip is also compared
+# pin by pin with the base revision. VARIANT on the command line signs off that revision alone.
 OWN_CHECKS = scan-flush reset-xcheck clock-check utilization-check slvt-check
-signoff: gds
+SIGNOFF_VARIANTS = $(if $(filter command line,$(origin VARIANT)),$(VARIANT),base strip)
+signoff:
+	status=0; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) --no-print-directory signoff-revision VARIANT=$$variant || status=1; \
+	done; \
+	exit $$status
+
+signoff-revision: gds
 	status=0; \
 	$(SIGNOFF) -D variant=$(VARIANT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) SPEF_DIR=$(SIGNOFF_PARASITICS) || status=1; \
 	done; \
+	if [ $(VARIANT) = strip ]; then \
+	  $(MAKE) --no-print-directory gds VARIANT=base && $(MAKE) --no-print-directory pin-compare VARIANT=strip || status=1; \
+	fi; \
 	exit $$status
 
 own-checks:

@@ -84,8 +84,10 @@ if {[$clock_port_net getNonDefaultRule] ne "NULL"} {
 remove_fillers
 
 # Clock gates whose registers lie far apart drive them with a slow edge, since the tree
-# stage sized each gate by its register count alone. A gate whose worst clock pin sees more
-# than 72 ps at SS (about 51 ps at TT, against the 60 ps limit) becomes the strongest gate.
+# stage sized each gate by its register count alone. The limit is 60 ps at TT, and signoff-2 read
+# up to 87.6 ps there at the registers of ICGx2 gates whose 8 registers spread over 20 by 39 um.
+# A gate whose worst clock pin sees more than 60 ps at SS, the slower corner that this session
+# loads, becomes the strongest gate.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set upsized 0
 foreach inst [$block getInsts] {
@@ -96,12 +98,93 @@ foreach inst [$block getInsts] {
     set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
     set worst [expr {max($worst, $slew)}]
   }
-  if {$worst > 72.0} {
+  if {$worst > 60.0} {
     $inst swapMaster $gate_master
     incr upsized
   }
 }
 utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
+
+# Scan enable leaves. The placement repair built the scan enable tree on estimated wires, and
+# once routed, leaves of up to 117 clock gate and flop enables behind one BUFx24 reached 0.346 ns
+# at FF against the 0.32 ns limit (signoff-2). A leaf whose slowest load is over 0.26 ns in this
+# session has its loads split by location into groups of at most 24 pins within 30 um, each
+# behind a BUFx4f at the group's centre; the leaf's driver then drives only those buffers.
+proc load_groups {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= 24 && $width <= 30.0 && $height <= 30.0)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+proc split_scan_enable_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set pending [list [port_net scan_en]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+        continue
+      }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$inst getBBox] getCenter] x y
+      }
+      lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {$worst > 260.0 && [llength $loads] > 1} {
+      lappend leaves [list $net $loads $worst]
+    }
+  }
+  set buffers 0
+  foreach leaf $leaves {
+    lassign $leaf net loads worst
+    set groups [load_groups $loads]
+    foreach group $groups {
+      # pin objects one by one: a list of names quotes the escaped brackets again
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lappend pins [get_pins [lindex $load 0]]
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -load_pins $pins -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+        -buffer_name scan_enable_split -net_name scan_enable_split
+      incr buffers
+    }
+    utl::info FLW 86 [format "scan enable leaf %s: %d loads, %.0f ps, split into %d groups" \
+      [$net getName] [llength $loads] $worst [llength $groups]]
+  }
+  utl::info FLW 87 "[llength $leaves] scan enable leaves split by $buffers buffers"
+}
+split_scan_enable_leaves
 
 # The scan enable tree is kept out of the repair. repair_design gives its new nets no wire load
 # (EST-0027), and it buffered a 216 um leaf net of the tree at its driver, which left 450 ps at
@@ -203,55 +286,5 @@ foreach net [$block getNets] {
 utl::info FLW 91 "$unrouted nets without wires before detailed routing"
 
 place_fill
+# the detailed route runs in sessions of its own (eco_drt.tcl)
 write_db $stage_dir/eco_placed.odb
-# The router can stop on a pin that has lost its access points next to a moved or resized cell
-# (DRT-1231), often on a net that was not touched. That net loses its wires too, and the route
-# starts again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc eco_violations.rpt -or_seed 1 -verbose 1} message]} break
-  # the error names only its number, and the pin stands in the session's log
-  set pin_name ""
-  if {[file exists eco_route.log]} {
-    set log [open eco_route.log]
-    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-      set pin_name $name
-    }
-    close $log
-  }
-  if {$attempt >= 4 || ![string match *DRT-1231* $message] || $pin_name eq ""} {
-    utl::error FLW 97 "the ECO route stopped: $message"
-  }
-  set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 98 "the ECO route stopped on $pin_name, which names no instance"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::warn FLW 99 "route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
-}
-check_antennas -report_file eco_antennas.rpt
-write_db $stage_dir/eco.odb
-
-# extracted parasitics; the extraction reorders the wires, so it comes after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco.spef
-read_spef -corner slow $stage_dir/eco.spef
-read_spef -corner fast $stage_dir/eco.spef
-report_corners "after the ECO"
-report_corner_slack "after the ECO"
-write_reports eco
-
-set report [open eco_violations.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
-if {$markers} {
-  utl::error FLW 92 "the ECO route left $markers markers (eco_violations.rpt)"
-}

@@ -1,7 +1,7 @@
 source $::env(GCU_ROOT)/flow/kit.tcl
 source $::env(GCU_ROOT)/flow/corners.tcl
 set_thread_count $::env(THREADS)
-read_kit_corners $stage_dir/routed.odb
+read_kit_corners $stage_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set block [ord::get_db_block]

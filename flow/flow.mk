@@ -108,8 +108,8 @@ GRT_INPUTS = $(STAGE_DIR)/cts.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/grt.tcl $
   $(GCU_ROOT)/flow/congestion_image.tcl
 DRT_INPUTS = $(STAGE_DIR)/grt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/drt.tcl
 ECO_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/eco.tcl $(GCU_ROOT)/flow/eco_route.tcl \
-  $(SDC_FUNC)
-FINISH_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
+  $(GCU_ROOT)/flow/eco_drt.tcl $(SDC_FUNC)
+FINISH_INPUTS = $(STAGE_DIR)/eco.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
 
 .PHONY: cts grt drt eco finish gds
 
@@ -131,16 +131,24 @@ $(STAGE_DIR)/drt.stamp: grt
 	$(call staged,$@,$(DRT_INPUTS),$(VARIANT),$(STAGE_DIR)/routed.odb,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log drt.log $(GCU_ROOT)/flow/drt.tcl)
 
-# the last repairs on the routed database, with extracted parasitics; not yet in the chain to the
-# final database, since its detailed route has not completed (runs/route.rst)
+# The last repairs on the routed database, with extracted parasitics. Its detailed route runs in
+# sessions of its own: one that stops on a pin without access points (DRT-1231, eco_drt.tcl) ends
+# with status 3, and the next one routes that pin's net again too; six sessions at most.
+ECO_ROUTE_SESSIONS = 1 2 3 4 5 6
 eco: $(STAGE_DIR)/eco.stamp
 $(STAGE_DIR)/eco.stamp: drt
 	$(call staged,$@,$(ECO_INPUTS),$(VARIANT),$(STAGE_DIR)/eco.odb,\
-	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl && \
-	  $(STAGE_ENV) $(OPENROAD) -log eco_route.log $(GCU_ROOT)/flow/eco_route.tcl)
+	  status=1; cd $(STAGE_DIR) && rm -f eco_access_nets.txt eco_drt*.log && \
+	  $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl && \
+	  $(STAGE_ENV) $(OPENROAD) -log eco_route.log $(GCU_ROOT)/flow/eco_route.tcl && \
+	  for session in $(ECO_ROUTE_SESSIONS); do \
+	    status=0; $(STAGE_ENV) $(OPENROAD) -log eco_drt_$$session.log $(GCU_ROOT)/flow/eco_drt.tcl || status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	  done; \
+	  [ $$status -eq 0 ] || { echo "eco: stopped with status $$status (eco*.log)"; false; })
 
 finish: $(STAGE_DIR)/finish.stamp
-$(STAGE_DIR)/finish.stamp: drt
+$(STAGE_DIR)/finish.stamp: eco
 	$(call staged,$@,$(FINISH_INPUTS),$(VARIANT),$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log finish.log $(GCU_ROOT)/flow/finish.tcl && \
 	  $(call layout_image,$(STAGE_DIR)/final.odb,$(STAGE_DIR)/final))
