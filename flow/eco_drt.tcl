@@ -7,6 +7,8 @@
 # and the stage starts a new session that destroys the wires of every net in that list as well.
 # A new session each time, since the router keeps its design between calls in one session.
 source $::env(GCU_ROOT)/flow/kit.tcl
+# the database that this round writes: eco_1 after the first round, eco after the second
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco"}]
 source $::env(GCU_ROOT)/flow/corners.tcl
 set_thread_count $::env(THREADS)
 read_kit_corners $stage_dir/eco_placed.odb
@@ -35,7 +37,7 @@ foreach name $access_nets {
 utl::info FLW 85 "[llength $access_nets] nets routed again for pins without access points"
 
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc eco_violations.rpt -or_seed 1 -verbose 1} message]
+set failed [catch {detailed_route -output_drc ${target}_violations.rpt -or_seed 1 -verbose 1} message]
 set messages [utl::teeStringEnd]
 if {$failed} {
   set pin_names [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $messages]]
@@ -55,7 +57,7 @@ if {$failed} {
     }
     set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
     if {[lsearch -exact $access_nets [$net getName]] >= 0} {
-      utl::error FLW 83 "the ECO route stopped again on $pin_name, whose net [$net getName] was already routed again"
+      utl::error FLW 79 "the ECO route stopped again on $pin_name, whose net [$net getName] was already routed again"
     }
     lappend access_nets [$net getName]
     utl::warn FLW 99 "the ECO route stopped at $pin_name (DRT-1231); its net [$net getName] is routed again in the next session"
@@ -66,25 +68,25 @@ if {$failed} {
   exit 3
 }
 
-check_antennas -report_file eco_antennas.rpt
-write_db $stage_dir/eco.odb
+check_antennas -report_file ${target}_antennas.rpt
+write_db $stage_dir/$target.odb
 
 # extracted parasitics; the extraction reorders the wires, so it comes after the database is written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco.spef
-read_spef -corner slow $stage_dir/eco.spef
-read_spef -corner fast $stage_dir/eco.spef
-report_corners "after the ECO"
+write_spef $stage_dir/$target.spef
+read_spef -corner slow $stage_dir/$target.spef
+read_spef -corner fast $stage_dir/$target.spef
+report_corners "after the ECO round ($target)"
 foreach corner {slow fast} {
-  utl::info FLW 93 [format "after the ECO, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+  utl::info FLW 93 [format "after the ECO round ($target), %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
-write_reports eco
+write_reports $target
 
-set report [open eco_violations.rpt]
+set report [open ${target}_violations.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 if {$markers} {
-  utl::error FLW 92 "the ECO route left $markers markers (eco_violations.rpt)"
+  utl::error FLW 92 "the ECO route left $markers markers (${target}_violations.rpt)"
 }

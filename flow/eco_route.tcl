@@ -1,7 +1,10 @@
 source $::env(GCU_ROOT)/flow/kit.tcl
 source $::env(GCU_ROOT)/flow/corners.tcl
 set_thread_count $::env(THREADS)
-read_kit_corners $stage_dir/routed.odb
+# the database that this round repairs, with its extracted parasitics: routed (the detailed
+# route's) in the first round, eco_1 (the first round's) in the second
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "routed"}]
+read_kit_corners $stage_dir/$source.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 free_scan_enable
@@ -9,8 +12,8 @@ kit_dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
-read_spef -corner slow $stage_dir/routed.spef
-read_spef -corner fast $stage_dir/routed.spef
+read_spef -corner slow $stage_dir/$source.spef
+read_spef -corner fast $stage_dir/$source.spef
 
 proc report_corner_slack {step} {
   foreach corner {slow fast} {
@@ -59,7 +62,7 @@ proc electrical_violations {} {
   return [dict values $nets]
 }
 
-report_corner_slack "routed"
+report_corner_slack $source
 
 # cells and connections before the repair
 set cells {}
@@ -87,21 +90,29 @@ remove_fillers
 # stage sized each gate by its register count alone. The limit is 60 ps at TT, and signoff-2 read
 # up to 87.6 ps there at the registers of ICGx2 gates whose 8 registers spread over 20 by 39 um.
 # A gate whose worst clock pin sees more than 60 ps at SS, the slower corner that this session
-# loads, becomes the strongest gate.
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getMaster] eq $gate_master} continue
+# loads, takes the next size up until it meets 60 ps or is the strongest. Each step also makes
+# its registers' clock earlier: in eco-5, where every such gate became ICGx5 at once, the earliest
+# register arrived 5 ps sooner at SS and the skew rose from 77.5 to 82.8 ps against 80.
+proc gate_clock_slew {inst} {
   set worst 0.0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
     set worst [expr {max($worst, $slew)}]
   }
-  if {$worst > 60.0} {
-    $inst swapMaster $gate_master
-    incr upsized
+  return $worst
+}
+set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set upsized 0
+foreach inst [$block getInsts] {
+  set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || [gate_clock_slew $inst] <= 60.0} continue
+  while {$size < [llength $gate_sizes] - 1} {
+    incr size
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
+    if {[gate_clock_slew $inst] <= 60.0} break
   }
+  incr upsized
 }
 utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
 
@@ -226,7 +237,20 @@ global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap -skip_gate_cloning
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
-repair_design
+# repair_design walks every net, and on a routed database it stopped on a net whose wires it
+# could not follow (RSZ-0074 on _034081_ in the strip's second round of eco-6), although no net
+# was over a limit. It runs only when one is; in every round that it completed, it changed nothing.
+set over_limits 0
+foreach net [electrical_violations] {
+  if {![$net isDoNotTouch]} {
+    incr over_limits
+  }
+}
+if {$over_limits} {
+  repair_design
+} else {
+  utl::info FLW 89 "no net over its electrical limits after the timing repair, so no repair_design"
+}
 foreach net [dict values $scan_nets] {
   $net setDoNotTouch 0
 }
@@ -264,6 +288,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
     dict set touched $name $net
+  }
+}
+# The router reads the kept wires of a net under a non-default rule at the default width: in
+# eco-5 it laid new wires of three nets at less than the minimum spacing from the clock trunk's
+# wide wires on M4 and M5 at its root, and counted no marker, while sign-off found five. The
+# trunk (the only such net) is therefore routed again in every round, under its rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched [$net getName] $net
   }
 }
 set rerouted 0

@@ -131,21 +131,31 @@ $(STAGE_DIR)/drt.stamp: grt
 	$(call staged,$@,$(DRT_INPUTS),$(VARIANT),$(STAGE_DIR)/routed.odb,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log drt.log $(GCU_ROOT)/flow/drt.tcl)
 
-# The last repairs on the routed database, with extracted parasitics. Its detailed route runs in
-# sessions of its own: one that stops on a pin without access points (DRT-1231, eco_drt.tcl) ends
-# with status 3, and the next one routes that pin's net again too; six sessions at most.
-ECO_ROUTE_SESSIONS = 1 2 3 4 5 6
+# The last repairs on the routed database, with extracted parasitics, in two rounds. The first
+# repairs routed.odb into eco_1.odb. Its rerouted clock gates moved clock arrivals by up to 15 ps,
+# which left hold misses on scan links (runs/eco-5.rst), so a second round repairs eco_1.odb, on
+# its own extraction, into eco.odb. Each round's detailed route runs in sessions of its own: one
+# that stops on a pin without access points (DRT-1231, eco_drt.tcl) ends with status 3, and the
+# next one routes that pin's net again too; six sessions a round at most.
+ECO_ROUND_SESSIONS = 1 2 3 4 5 6
+# $(1) source database, $(2) target database
+define eco_round
+{ status=1; rm -f eco_access_nets.txt $(2)_drt*.log && \
+$(STAGE_ENV) ECO_SOURCE=$(1) $(OPENROAD) -log $(2)_route.log $(GCU_ROOT)/flow/eco_route.tcl && \
+for session in $(ECO_ROUND_SESSIONS); do \
+  status=0; $(STAGE_ENV) ECO_TARGET=$(2) $(OPENROAD) -log $(2)_drt_$$session.log $(GCU_ROOT)/flow/eco_drt.tcl || status=$$?; \
+  [ $$status -eq 3 ] || break; \
+done; \
+[ $$status -eq 0 ] || { echo "eco: $(2) stopped with status $$status"; false; }; }
+endef
+
 eco: $(STAGE_DIR)/eco.stamp
 $(STAGE_DIR)/eco.stamp: drt
 	$(call staged,$@,$(ECO_INPUTS),$(VARIANT),$(STAGE_DIR)/eco.odb,\
-	  status=1; cd $(STAGE_DIR) && rm -f eco_access_nets.txt eco_drt*.log && \
+	  cd $(STAGE_DIR) && \
 	  $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl && \
-	  $(STAGE_ENV) $(OPENROAD) -log eco_route.log $(GCU_ROOT)/flow/eco_route.tcl && \
-	  for session in $(ECO_ROUTE_SESSIONS); do \
-	    status=0; $(STAGE_ENV) $(OPENROAD) -log eco_drt_$$session.log $(GCU_ROOT)/flow/eco_drt.tcl || status=$$?; \
-	    [ $$status -eq 3 ] || break; \
-	  done; \
-	  [ $$status -eq 0 ] || { echo "eco: stopped with status $$status (eco*.log)"; false; })
+	  $(call eco_round,routed,eco_1) && \
+	  $(call eco_round,eco_1,eco))
 
 finish: $(STAGE_DIR)/finish.stamp
 $(STAGE_DIR)/finish.stamp: eco

@@ -94,3 +94,13 @@ liberty-check-bad: $(VIEWS_WORK)/liberty.stamp $(LIBERTY_CHECK_DIR)/flat.stamp $
 	  { cat $(LIBERTY_CHECK_DIR)/moved_arcs.log; echo "the Liberty check failed for another reason"; exit 1; }
 	@grep '^FAIL liberty .*: [^ ]* \(setup\|hold\) ' $(LIBERTY_CHECK_DIR)/moved_arcs.log
 	@echo "the Liberty check refused the moved arcs"
+
+# The pin table of doc/integration.rst, by edge, from the final database (committed as
+# doc/pins_$(VARIANT).rst, written by scripts/pin_table.tcl)
+.PHONY: pin-table
+pin-table: $(VIEWS_AFTER)
+	PIN_DB=$(abspath $(VIEWS_DB)) PIN_RST=$(GCU_ROOT)/doc/pins_$(VARIANT).rst \
+	  PIN_TITLE="Pins of the $(VARIANT) revision by edge, from its final database" \
+	  $(OPENROAD) $(GCU_ROOT)/scripts/pin_table.tcl > $(STAGE_DIR)/pin_table.log 2>&1 || \
+	  { tail -3 $(STAGE_DIR)/pin_table.log; exit 1; }
+	@grep '^pins:' $(STAGE_DIR)/pin_table.log
