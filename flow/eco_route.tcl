@@ -92,28 +92,67 @@ remove_fillers
 # A gate whose worst clock pin sees more than 60 ps at SS, the slower corner that this session
 # loads, takes the next size up until it meets 60 ps or is the strongest. Each step also makes
 # its registers' clock earlier: in eco-5, where every such gate became ICGx5 at once, the earliest
-# register arrived 5 ps sooner at SS and the skew rose from 77.5 to 82.8 ps against 80.
+# register arrived 5 ps sooner at SS and the skew rose from 77.5 to 82.8 ps against 80. In eco-6,
+# one step at a time, u_coalescer.head_word[81] behind a gate taken from ICGx3 to ICGx4 still
+# arrived 3.6 ps sooner, for 81.3 ps. So no step may bring a gate's earliest register more than
+# 78 ps before the latest register clock of the block at SS; a gate held back by that keeps the
+# size before the step.
+proc gate_clock_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
 proc gate_clock_slew {inst} {
   set worst 0.0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    set worst [expr {max($worst, $slew)}]
+  foreach pin [gate_clock_pins $inst] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
 }
+proc gate_earliest_clock {inst} {
+  set earliest 1e9
+  foreach pin [gate_clock_pins $inst] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  return $earliest
+}
+set latest_clock 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $latest_clock} {
+    set latest_clock $arrival
+  }
+}
+set earliest_allowed [expr {$latest_clock - 78.0}]
+utl::info FLW 78 [format "latest register clock %.1f ps at SS, so no gated register before %.1f ps" \
+  $latest_clock $earliest_allowed]
 set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set upsized 0
+set held 0
 foreach inst [$block getInsts] {
   set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
   if {$size < 0 || [gate_clock_slew $inst] <= 60.0} continue
+  set first $size
   while {$size < [llength $gate_sizes] - 1} {
     incr size
     $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
+    if {[gate_earliest_clock $inst] < $earliest_allowed} {
+      incr size -1
+      $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
+      incr held
+      break
+    }
     if {[gate_clock_slew $inst] <= 60.0} break
   }
-  incr upsized
+  if {$size > $first} {
+    incr upsized
+  }
 }
+utl::info FLW 77 "$held clock gates held back from a larger size by the skew"
 utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
 
 # Scan enable leaves. The placement repair built the scan enable tree on estimated wires, and
@@ -187,7 +226,7 @@ proc split_scan_enable_leaves {} {
       set count [llength $group]
       insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] \
         -load_pins $pins -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
-        -buffer_name scan_enable_split -net_name scan_enable_split
+        -buffer_name scan_enable_split -net_name scan_enable_leaf
       incr buffers
     }
     utl::info FLW 86 [format "scan enable leaf %s: %d loads, %.0f ps, split into %d groups" \
