@@ -40,9 +40,11 @@ from the routed database (``final.odb``, ``final.def``, ``final.v`` and ``final.
      - the block's constraints by mode, as ``write_sdc`` writes them after they are read on the final
        database with its parasitics, with every port delay referred to a named register
      - the search for the register nearest the mean clock arrival
-   * - ``pins_base.csv``, ``pins_strip.csv``
-     - pin name, edge, layer and coordinates of each revision, and their comparison
-     -
+   * - ``doc/pins_base.rst``, ``doc/pins_strip.rst`` (committed, written by ``make pin-table``)
+       and ``build/checks/pin_compare_final.txt`` (``make pin-compare``)
+     - each revision's ports by edge, layer, count and span, and the comparison of every pin of
+       the strip with the base revision
+     - the exact coordinates of each pin, which the LEF and the comparison table give
 
 The GDS is a copy of the flow's ``final.gds``. The 13 register-file instances refer to cells of the
 macros' names (``fakeregfile_32x46``, ``fakeregfile_64x64``, ``fakeregfile_128x64``) that hold no

@@ -97,7 +97,11 @@ foreach key $sorted {
     puts $file "     - full height"
   } else {
     puts $file "     - $count"
-    puts $file [format "     - %.3f to %.3f" $low $high]
+    if {$count == 1} {
+      puts $file [format "     - %.3f" $low]
+    } else {
+      puts $file [format "     - %.3f to %.3f" $low $high]
+    }
   }
 }
 close $file
