@@ -77,3 +77,63 @@ Changes for the next run (eco-6)
   the strongest size at once, so that its registers' clock moves no earlier than needed.
 * The stage repairs in two rounds: the second reads the first round's database on its own
   extraction, so that the hold repair sees the clock wires as routed (flow/flow.mk).
+
+eco-6 and signoff-5
+-------------------
+
+eco-6 ran the stage of commit 63a5f81, with those three changes, on route-4 and on the strip's
+routed database (route-s1), at 8 threads each, side by side.
+
+On route-4 the first round upsized 447 gates one step at a time (from 789 ``ICGx2``, 556 ``ICGx3``
+and 56 ``ICGx4`` to 405, 805, 172 and 19 ``ICGx5``), split four scan enable leaves and added 19
+hold buffers; 1,328 nets were routed again, the trunk among them. The route stopped twice at
+DRT-1231 on the same two pins as in eco-5. The flow then read hold at FF at -2.7 ps. The second
+round read that on its own extraction, upsized 26 more gates, split one more leaf, added 7 hold
+buffers and routed 87 nets again::
+
+   [INFO FLW-0043] after the ECO round (eco_1): setup WNS 11.6 ps, TNS 0.0 ps, hold WNS -2.7 ps, TNS -2.7 ps, SLVT 2.6%
+   [INFO FLW-0043] after the ECO round (eco): setup WNS 11.6 ps, TNS 0.0 ps, hold WNS 3.5 ps, TNS 0.0 ps, SLVT 2.6%
+
+signoff-5 signed off the final database of that run. Every check passed but for the three pending
+rows that no longer fail (hold, slew and clock pin slew), which the command asks to remove, and the
+own clock check failed on skew at SS:
+
+============================ ============ ============ ============
+figure                       signoff-2    signoff-4    signoff-5
+============================ ============ ============ ============
+setup WNS, SS                +5.1 ps      +10.6 ps     +10.5 ps
+hold WNS (worst corner)      -6.1 ps      -9.4 ps      +3.5 ps (FF)
+pins over the slew limit     8 to 31      0            0
+clock pin slew, TT           87.6 ps      55.4 ps      57.8 ps
+routing markers              0            5            0
+insertion, SS (own check)    320.8 ps     321.0 ps     321.0 ps
+skew, SS (own check)         77.5 ps      82.8 ps      81.3 ps
+cell area                    11,849 um2   11,882 um2   11,872 um2
+utilization, final           49.17%       49.28%       49.25%
+============================ ============ ============ ============
+
+The earliest register was still ``u_coalescer.head_word[81]``, now at 239.7 ps against 243.3 ps in
+signoff-2: its gate ``_114771__copy7`` had gone from ``ICGx3`` to ``ICGx4``.
+
+On the strip the first round completed (one stop at DRT-1231, on ``u_tracker.link[0][88]/SE``), and
+the second stopped in ``repair_design``, with no net over a limit::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_078500_/Y' and net '_034081_' at grid (102315, 61275): found route to 1 pins, expected 2
+
+In every round that completed, ``repair_design`` had changed nothing, so it now runs only when a
+net is over a limit, and the strip's second round then completed. A partial sign-off of that
+strip database (lock, frozen, placement, structure and others) stopped in Yosys::
+
+   ERROR: Cannot add cell `\scan_enable_split10245' because a signal with the same name was already created
+
+``insert_buffer`` numbers a new buffer and its new net from one counter, and the stage had given
+both the same base name, so buffer 10245 and net 10245 shared a name. The same clash made the
+flow's SPEF reader skip those nets' parasitics (STA-1652).
+
+Changes for eco-7
+-----------------
+
+* No step of the gate sizing may bring a gate's earliest register more than 78 ps before the
+  latest register clock at SS, as the flow reads it (with the 5% derate); a gate held back keeps
+  the size before the step.
+* The new nets of the scan enable split are named ``scan_enable_leaf``.
