@@ -9,12 +9,13 @@ read_macro_libraries
 read_db $::env(VIEWS_DB)
 read_corner_parasitics $views_dir/gcu_$corner.spef
 
-# The model writer counts the clock port's driving cell into every arc, so the model is written
-# from the functional constraints without set_driving_cell.
+# The model writer counts the clock port's driving cell into every arc, and each output's set_load
+# a second time into its clock-to-output table, so the model is written from the functional
+# constraints without either.
 set file [open $::env(SDC_FUNC)]
 set constraints [read $file]
 close $file
-regsub -all -line {^\s*set_driving_cell\s.*$} $constraints "" constraints
+regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $constraints "" constraints
 set model_sdc $views_dir/work/gcu_func_model.sdc
 file mkdir [file dirname $model_sdc]
 set file [open $model_sdc w]
