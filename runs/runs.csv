@@ -25,3 +25,12 @@ eco-2,78644d6,ECO,10.6,0.0,5.0,,0,13605,56.5,route-2 database (WINDOW_LINES 16);
 eco-3,78644d6,ECO,11.6,0.0,5.2,,,,,route-4 database; without the retry; 181 clock gates upsized; 760 nets routed again; detailed route stopped at DRT-1231 on an untouched scan-enable pin
 eco-4,78644d6,ECO,11.6,0.0,5.2,,,,,as eco-3 with a retry on DRT-1231; the retry found no pin in the log and the stage stopped again
 signoff-3,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,route-4 database with --record and the bench of 3db8cb5; OPEN: hold 1 endpoint; slew; clock pin slew
+cts-s1,43f5196,clock tree,,,,,,,,strip; tree rebuilt from the moved clock entry; 2950 hold buffers (289 scan links 734 port inputs 367 register files 18 functional)
+grt-s1,43f5196,global route,15.6,0.0,1.3,0,,,,strip; no overflow
+route-s1,43f5196,detailed route,,,,0,0,,,strip; 0 markers; 578202 um of wire
+eco-5,30508b7,ECO,,,5.2,,0,11882,49.3,route-4 database; detailed route in sessions of its own (two DRT-1231 stops then clean); 447 clock gates to ICGx5; 1331 nets routed again
+signoff-4,30508b7,sign-off,10.6,0.0,-9.4,0,5,11882,49.3,eco-5 database; FAIL: 5 spacing markers at the clock trunk; hold 6 scan links at FF; skew 82.8 ps at SS (own check)
+eco-6,63a5f81,ECO,11.6,0.0,3.5,,0,11872,49.25,route-4 database; two rounds; clock gates upsized a step at a time; trunk routed again
+signoff-5,63a5f81,sign-off,10.5,0.0,3.5,0,0,11872,49.25,eco-6 database; every check of the command passed (three pending rows to remove); skew 81.3 ps at SS (own check) fails
+eco-s1,63a5f81,ECO,12.9,0.0,1.3,,,,,route-s1 database; first round complete; second stopped at RSZ-0074 in repair_design with no net over a limit; not signed off
+eco-7,e55cd1a,ECO,,,,,,,,route-4 and route-s1 databases; stopped in the first round by a restart of the machine; no figures
