@@ -155,6 +155,70 @@ foreach inst [$block getInsts] {
 utl::info FLW 77 "$held clock gates held back from a larger size by the skew"
 utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
 
+# A gate at the strongest size can still be too slow where its registers spread wide: in the
+# strip's eco-s2, u_stage_buf.even_entry[5][6] read 60.06 ps at TT behind an ICGx5 whose 13
+# registers spread over 25 by 33 um. The release runs read the clock pins' slew 1.23 times as high
+# at SS as at TT, so a strongest gate is copied when its worst register reads over 71 ps at SS
+# (58 ps at TT). The copy takes the half of the registers farther from the gate, along the wider
+# side of their spread, and stands at their centre. Its registers' clock comes earlier, so a gate
+# whose earliest register lies within 10 ps of the skew floor is left alone.
+set strongest [lindex $gate_sizes end]
+set copied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $strongest} continue
+  set slew [gate_clock_slew $inst]
+  if {$slew <= 71.0} continue
+  if {[gate_earliest_clock $inst] < $earliest_allowed + 10.0} {
+    utl::info FLW 75 "clock gate [$inst getName] over 71 ps is too near the skew floor to be copied"
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set box [$inst getBBox]
+  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set gate_position [expr {$axis == 1 ? $gate_x : $gate_y}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set low_distance [expr {abs($gate_position - [lindex $low 0 $axis])}]
+  set high_distance [expr {abs([lindex $high end $axis] - $gate_position)}]
+  set far [expr {$low_distance > $high_distance ? $low : $high}]
+
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_far"]
+  foreach term {CLK ENA SE} {
+    [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+  }
+  set far_net [odb::dbNet_create $block "[$gated_net getName]_far"]
+  $far_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $far_net
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $far_net
+    incr sx $x
+    incr sy $y
+  }
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 76 [format "clock gate %s: %.1f ps at SS, %d of its %d registers moved to a copy" \
+    [$inst getName] $slew [llength $far] [llength $loads]]
+  incr copied
+}
+utl::info FLW 74 "$copied clock gates copied for the slew at their registers"
+
 # Scan enable leaves. The placement repair built the scan enable tree on estimated wires, and
 # once routed, leaves of up to 117 clock gate and flop enables behind one BUFx24 reached 0.346 ns
 # at FF against the 0.32 ns limit (signoff-2). A leaf whose slowest load is over 0.26 ns in this
