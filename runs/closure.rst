@@ -5,56 +5,69 @@ signoff-1 (route-2, ``WINDOW_LINES`` 16) ended SIGNOFF OPEN with seven classes o
 below took the design to ``WINDOW_LINES`` 8 (synth-3) and through a new outline, power grid, clock
 tree, port placement and global-route estimate (place-6, cts-11, grt-3, route-4). The routed
 database was signed off as signoff-2 and again with ``--record`` as signoff-3, and then taken into
-the ECO stage (eco-3 and eco-4), whose detailed route did not complete. Each class is described with
-the tool's lines, the cause, the fix and the figures before and after.
+the ECO stage (eco-3 and eco-4), whose detailed route did not complete. The ECO stage was then
+completed (eco-5 to eco-8, runs/eco-5.rst), and the release runs signed off the base revision as
+signoff-6 (runs/release-1.rst). Each class is described with the tool's lines, the cause, the fix
+and the figures before and after.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 24 24 26
+   :widths: 20 18 20 18 24
 
    * - class
      - signoff-1
      - signoff-2
+     - signoff-6
      - fix
    * - setup at SS
      - -98.6 ps, 12 endpoints
      - +5.1 ps
+     - +10.7 ps
      - port register regions, corrected estimate, 15 ps margin
    * - hold at SS and FF
      - -1.5 ps at FF, 2 endpoints
      - -6.1 ps at SS, 1 endpoint (a scan port)
-     - fewer hold buffers by class; the last one open
+     - +2.9 ps at FF
+     - fewer hold buffers by class; the scan port's link in the ECO stage
    * - hold buffers
      - 9,853
      - 3,257
+     - 3,257, and 26 in the ECO stage
      - designed tree, ordered scan links, the kit's hold buffers
    * - slew
      - 28 pins over 0.32 ns
      - 8 to 31 pins, worst 0.346 ns at FF
-     - ``repair_design`` after the last repair; the rest open
+     - none over
+     - ``repair_design`` after the last repair; scan enable leaves split in the ECO stage
    * - clock insertion at SS
      - 369.5 ps
      - 320.8 ps, skew 77.5 ps
+     - 320.8 ps, skew 77.3 ps
      - designed tree in SLVT
    * - clock pin slew at TT
      - 41.6 ps
      - 87.6 ps at 375 pins
-     - open; clock gates to be upsized in the ECO stage
+     - 57.9 ps
+     - clock gates upsized a step at a time in the ECO stage
    * - routing markers
      - 3 Rect Only on M5
+     - 0
      - 0
      - default rule on the port's own net
    * - static IR drop
      - 6.04% (VSS)
      - 1.25%
+     - 1.25%
      - denser M7 to M9, macro grids
    * - rtl proof
      - 1,297 registers unproved
+     - proved
      - proved
      - per-element register names
    * - utilization, final
      - 56.48%
      - 49.17%
+     - 49.25%
      - outline from the measured growth
 
 Outline and utilization
@@ -142,6 +155,10 @@ tree stage sized each gate by its register count alone, and a gate of few regist
 however far apart they were. The ECO stage upsizes every clock gate whose worst clock pin exceeds
 72 ps at SS to ``ICGx5`` (181 gates in eco-3), but its route did not complete, so the miss stands. On signoff-2's extraction 214 gates exceeded 70 ps at SS, and the 375th
 worst clock pin read 83.6 ps at SS, where sign-off read 60 ps at TT.
+
+The ECO stage now takes each gate over 60 ps at SS up one size at a time, and holds a gate back
+where the step would bring its earliest register more than 78 ps before the latest (runs/eco-5.rst).
+In eco-8 it upsized 453 gates over two rounds and held 12, and signoff-6 read 57.9 ps at TT.
 
 Hold
 ----
@@ -236,11 +253,13 @@ ECO had not touched::
 
    [ERROR DRT-1231] Pin u_tracker.free\[4\]$_SDFF_PP1_/SE does not have access point
 
-The flop and its neighbours stand where route-4 placed them. The stage now takes the wires off the
-net of such a pin and routes again, but in eco-4 it could not find the pin, since the error carries
-only its number and the session's log did not yet hold the line when it was read. The ECO stage
-therefore stays out of the chain to the final database, and its three misses (hold at one scan
-port, slew on the scan enable, clock pin slew) stay open with signoff-2's figures.
+The flop and its neighbours stand where route-4 placed them. In eco-4 the stage could not find the
+pin, since the error carries only its number and the session's log did not yet hold the line when
+it was read. The detailed route now runs in sessions of its own that read the pin from the route's
+own messages, take the wires off its net and route again (runs/eco-5.rst). The stage then completed
+in eco-5, and in two rounds in eco-6 and eco-8, and the final database is made from its output.
+signoff-6 passed on the eco-8 database with hold +2.9 ps at FF, no pin over the slew limit, the
+clock pins at 57.9 ps at TT and no routing marker.
 
 Not run or not judged
 ---------------------

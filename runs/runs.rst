@@ -141,3 +141,10 @@ route-1, route-2 and signoff-1
 
 The detailed routing runs are recorded in :doc:`route` and the first full sign-off in
 :doc:`signoff-1`.
+
+Closure and release
+-------------------
+
+The closure of the base revision after signoff-1 is recorded in :doc:`closure`, the completed ECO
+stage in :doc:`eco-5`, and the release runs of both revisions from an empty build in
+:doc:`release-1`.
