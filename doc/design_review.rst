@@ -118,5 +118,7 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
 
 The clock insertion estimate (about 300 to 330 ps against 350 ps) and the IR drop, which depends on
 strap widths and pitches, were not shown as faults in the review. The first routed sign-off
-(runs/signoff-1.rst) measured 369.5 ps of insertion at the slow corner and 6.04% of drop, and both
-are open.
+(runs/signoff-1.rst) measured 369.5 ps of insertion at the slow corner and 6.04% of drop. After the
+designed clock tree and the denser power grid, the release runs (runs/release-1.rst) measured
+320.8 ps of insertion and 1.25% of drop in the base revision (signoff-6), and 288.5 ps and
+1.48% in the strip (signoff-s2).

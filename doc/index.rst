@@ -12,3 +12,5 @@ Gather copy unit
    verification
    design_review
    integration
+   pins_base
+   pins_strip

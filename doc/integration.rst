@@ -69,7 +69,8 @@ Timing models
 
 Each model is written by ``write_timing_model`` from the final database with its corner's parasitics,
 in a session with only that corner loaded. The constraints are the functional mode's without
-``set_driving_cell``, since the model writer would otherwise count the driving cell into every arc.
+``set_driving_cell`` and ``set_load``. The model writer would otherwise count the driving cell into
+every arc, and each output's load a second time into its clock-to-output arc.
 A model holds the setup and hold constraint of each input against ``clk``, one clock-to-output arc of
 each output as a table of the output load, and the earliest and latest insertion delay of ``clk``.
 
@@ -98,24 +99,26 @@ model. ``make liberty-check-bad`` lengthens the setup constraint of ``cmd_valid`
 constraint of ``bar_ready`` by 25 ps in a copy of the model, and the check must refuse those two arcs
 and no other input arc.
 
-.. list-table:: Liberty check at SS, route-2 database with the signoff-1 parasitics
+.. list-table:: Liberty check at SS, eco-8 database with the signoff-6 parasitics
    :header-rows: 1
    :widths: 55 45
 
    * - arcs
      - model against the flat timing
-   * - setup and hold of the 20 sampled inputs with paths, rising and falling (80)
-     - all within 2 ps
-   * - clock-to-output of 34 outputs, late, rising and falling (68)
-     - 11.7 to 14.8 ps later in the model (fails)
+   * - setup and hold of the sampled inputs, and clock-to-output of the sampled outputs, late,
+       rising and falling (148)
+     - all within 2 ps, largest difference 0.5 ps (``l1_rsp_ready``, late, rising)
    * - clock-to-output, early
-     - the model 29.7 to 56.5 ps later than the flat timing
+     - the model 16.4 to 32.5 ps later than the flat timing
    * - every compared arc, against the flat timing with derates
-     - the flat slack 6.9 to 29.2 ps below the model's
+     - the flat slack 16.3 to 30.4 ps below the model's
 
-These figures come from the route-2 database, which the revisions' final databases replace. The
-figures of each revision will come from ``make liberty-check`` on its signed-off database. The late
-clock-to-output arcs are pessimistic for setup at the top, and their cause has not been found.
+On the route-2 database the clock-to-output arcs had read 11.7 to 14.8 ps late, because the model
+was then written with the outputs' ``set_load`` in its constraints. The model writer took the
+arrival at each output from delays already computed with that load, and then counted the load
+again in the arc's table. ``make liberty-check-bad`` refused exactly its two altered arcs on the same
+database (``cmd_valid`` setup and ``bar_ready`` hold, 25 ps each). The strip revision's models are
+written by the same script and were not checked separately.
 
 Clock
 -----
@@ -139,11 +142,76 @@ Reset and scan
 interface with the same signal, and holds it low for at least 8 clock cycles. ``scan_en`` is 0 in
 functional mode. The 32 scan chains run from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz.
 
-The strip revision
-------------------
+Revisions
+---------
 
-The strip revision gives up an east band of the outline. Every west, north and south pin keeps its
-layer and coordinates, so the SM top's routing to those edges is unchanged. The east pins and
-``clk`` keep their order and move in with the edge. The strip's sign-off holds its ports and the pins
-of the three kept edges to the base revision's final database, and the pin comparison holds the east
-pins to the base revision's order.
+Both revisions hold the same logic, the netlist of one synthesis, and the same 13 register files
+in the same places. The strip revision gives up an east band of 13.446 um, so its die is
+132.678 x 217.890 um against the base revision's 146.124 x 217.890 um. Every west, north and south
+pin keeps its layer and coordinates, so the SM top's routing to those edges is unchanged. The east
+pins, ``clk`` and ``rst_n`` keep their order and layers and move in with the edge by exactly the
+band. The strip's sign-off holds its ports and the pins of the three kept edges to the base
+revision's final database, and ``make pin-compare`` holds every pin to the base revision's.
+
+.. list-table:: The revisions at their hand-off
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - base
+     - strip
+   * - die (um)
+     - 146.124 x 217.890
+     - 132.678 x 217.890
+   * - ``clk`` entry, east edge on M6, centre from the south edge
+     - 215.312 um
+     - 215.312 um
+   * - insertion delay at SS, TT and FF (own clock check, sign-off parasitics)
+     - 320.8, 256.7 and 223.1 ps (signoff-6)
+     - 288.5, 232.9 and 207.2 ps (signoff-s2)
+   * - skew at SS, TT and FF, register files' clock pins included
+     - 77.3, 65.9 and 59.4 ps
+     - 52.5, 46.5 and 46.2 ps
+   * - static IR drop on the worse rail, share of the 2% limit
+     - 1.25% (8.7 mV), 62%
+     - 1.48% (10.3 mV), 74%
+   * - scan chains
+     - 32, of 517 or 518 flops each
+     - 32, of 517 or 518 flops each
+
+The pin tables of the two revisions, by edge, are :doc:`pins_base` and :doc:`pins_strip`.
+
+Port budgets
+------------
+
+Every port delay is measured from the mean clock arrival at the block's registers, which the top
+sees as the block's insertion delay. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each
+output drives 5 fF. The minimum delay of every port is 0, so the block meets hold on its own at
+each port with no delay outside.
+
+.. list-table:: External delays the block allows, in ps of the 1,000 ps period
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - input, maximum
+     - output, maximum
+     - minimum
+   * - command link (``cmd_``) and scan ports
+     - 450
+     - 450
+     - 0
+   * - shared memory (``smem_``)
+     - 500
+     - 400
+     - 0
+   * - L1 (``l1_``)
+     - 550
+     - 550
+     - 0
+   * - barrier (``bar_``)
+     - 450
+     - 450
+     - 0
+
+In the shift mode every data port has 2 ns of the 10 ns period at both ends.
