@@ -34,3 +34,17 @@ eco-6,63a5f81,ECO,11.6,0.0,3.5,,0,11872,49.25,route-4 database; two rounds; cloc
 signoff-5,63a5f81,sign-off,10.5,0.0,3.5,0,0,11872,49.25,eco-6 database; every check of the command passed (three pending rows to remove); skew 81.3 ps at SS (own check) fails
 eco-s1,63a5f81,ECO,12.9,0.0,1.3,,,,,route-s1 database; first round complete; second stopped at RSZ-0074 in repair_design with no net over a limit; not signed off
 eco-7,e55cd1a,ECO,,,,,,,,route-4 and route-s1 databases; stopped in the first round by a restart of the machine; no figures
+place-7,b46e36f,placement,5.6,0.0,,,,,,release build of the base revision from an empty build folder; ideal clock
+cts-12,b46e36f,clock tree,-29.9,-42.8,-3.7,,,,,base; 3257 hold buffers (259 scan links 735 port inputs 396 register files 41 functional)
+grt-4,b46e36f,global route,12.9,0.0,4.9,0,,,,base; no overflow
+route-5,b46e36f,detailed route,,,,0,0,,,base; 0 violations; 558174 um of wire
+eco-8,b46e36f,ECO,11.6,0.0,2.9,,0,11873,49.25,base; two rounds; 453 clock gates upsized and 12 held by the skew; 26 hold buffers; 1386 nets routed again
+signoff-6,b46e36f,sign-off,10.7,0.0,2.9,0,0,11873,49.25,eco-8 database; SIGNOFF PASS; own checks pass (skew 77.3 ps at SS; insertion 320.8 ps); IR 1.25%
+place-s2,b46e36f,placement,4.7,0.0,,,,,,release build of the strip from an empty build folder; ideal clock
+cts-s2,b46e36f,clock tree,-0.7,-0.7,5.2,,,,,strip; 2950 hold buffers
+grt-s2,b46e36f,global route,15.6,0.0,1.3,0,,,,strip; no overflow
+route-s2,b46e36f,detailed route,,,,0,0,,,strip; 0 violations; 578202 um of wire
+eco-s2,b46e36f,ECO,13.2,0.0,3.5,,0,11792,54.01,strip; two rounds; 559 clock gates upsized; 10 hold buffers; 1315 nets routed again
+signoff-s1,b46e36f,sign-off,13.2,0.0,3.5,0,0,11792,54.01,eco-s2 database; FAIL: clock pin slew 60.064 ps at TT at 1 pin behind an ICGx5; own checks pass (skew 52.5 ps at SS); pins equal to the base
+eco-s3,e06bd65,ECO,15.3,0.0,5.0,,0,11792,54.01,strip; two rounds; 558 clock gates upsized; one ICGx5 copied for its registers' slew; 11 hold buffers; 1317 nets routed again
+signoff-s2,e06bd65,sign-off,15.3,0.0,5.0,0,0,11792,54.01,eco-s3 database; SIGNOFF PASS; own checks and pin comparison pass (skew 52.5 ps at SS; insertion 288.5 ps; clock pin slew 59.9 ps at TT); IR 1.48%
