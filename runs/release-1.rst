@@ -180,6 +180,34 @@ the figures with runs/signoff.csv, as recorded by signoff-6 and signoff-s2::
 The Liberty check (``make liberty-check``) passed on the base revision at SS with the signoff-6
 parasitics: 148 of 148 arcs within 2 ps, largest difference 0.5 ps.
 
+Pin comparison
+--------------
+
+``make pin-compare`` read the two final databases (excerpt of its table, rectangles as layer, x1,
+y1, x2, y2 in um)::
+
+   edge       base  strip   kept  rule
+   west        735    735    735  identical
+   north       195    195    195  identical
+   south       575    575    575  identical
+   east         36     36     36  shifted west by 13.446 um
+
+   edge   pin                      base                                         strip                                        result
+   west   smem_wr_data[0]          M4 0.000 11.424 0.084 11.448                 M4 0.000 11.424 0.084 11.448                 identical
+   north  cmd_valid                M5 38.688 217.806 38.712 217.890             M5 38.688 217.806 38.712 217.890             identical
+   south  l1_rsp_data[0]           M5 1.152 0.000 1.176 0.084                   M5 1.152 0.000 1.176 0.084                   identical
+   east   bar_valid                M4 146.040 98.928 146.124 98.952             M4 132.594 98.928 132.678 98.952             shifted
+   east   bar_ready                M4 146.040 100.512 146.124 100.536           M4 132.594 100.512 132.678 100.536           shifted
+   east   clk                      M6 146.054 215.296 146.124 215.328           M6 132.608 215.296 132.678 215.328           shifted
+   east   rst_n                    M4 146.040 216.288 146.124 216.312           M4 132.594 216.288 132.678 216.312           shifted
+
+``make pin-compare-bad`` moves ``cmd_valid`` on the north edge by 48 nm and swaps ``bar_valid`` and
+``bar_ready`` on the east edge in a copy of the strip's database, and the comparison refused it::
+
+   pins: cmd_valid (north): moved
+   pins: the east pins are not in the base revision's order
+   FAIL pins: 4 differences between base/final.odb and checks/pins_moved.odb, table in build/checks/pins_moved.txt
+
 Left open
 ---------
 
