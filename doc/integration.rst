@@ -117,8 +117,9 @@ On the route-2 database the clock-to-output arcs had read 11.7 to 14.8 ps late, 
 was then written with the outputs' ``set_load`` in its constraints. The model writer took the
 arrival at each output from delays already computed with that load, and then counted the load
 again in the arc's table. ``make liberty-check-bad`` refused exactly its two altered arcs on the same
-database (``cmd_valid`` setup and ``bar_ready`` hold, 25 ps each). The strip revision's models are
-written by the same script and were not checked separately.
+database (``cmd_valid`` setup and ``bar_ready`` hold, 25 ps each). The strip revision's SS model,
+checked the same way on the eco-s3 database with the signoff-s2 parasitics, gave 148 of 148 arcs
+within 2 ps, largest difference 0.4 ps (``smem_wr_be[0]``, late, rising).
 
 Clock
 -----

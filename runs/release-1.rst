@@ -177,8 +177,9 @@ the figures with runs/signoff.csv, as recorded by signoff-6 and signoff-s2::
      - 559,455 um
      - 578,836 um
 
-The Liberty check (``make liberty-check``) passed on the base revision at SS with the signoff-6
-parasitics: 148 of 148 arcs within 2 ps, largest difference 0.5 ps.
+``make views`` built the hand-off views of both revisions, and the Liberty check (``make
+liberty-check``) passed for both at SS on the sign-off parasitics: 148 of 148 arcs within 2 ps,
+largest difference 0.5 ps in the base revision (signoff-6) and 0.4 ps in the strip (signoff-s2).
 
 Pin comparison
 --------------

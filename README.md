@@ -67,8 +67,8 @@ Not signed off, or signed off with a caveat:
 - The base revision's skew at SS is 77.3 ps against 80 ps. The ECO stage holds it there by
   keeping 12 clock gates below the size that their registers' slew asks for at SS (they meet the
   60 ps limit at TT).
-- The timing models were held to the flat timing (`make liberty-check`) only for the base
-  revision at SS. The strip's models come from the same script.
+- The timing models were held to the flat timing (`make liberty-check`) at SS only, for both
+  revisions. The TT and FF models come from the same script, each in a session of its own.
 
 ## RTL freeze
 
