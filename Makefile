@@ -11,7 +11,7 @@ include flow/layout_checks.mk
 include flow/views.mk
 -include model/model.mk
 
-.PHONY: bench early ci signoff signoff-revision own-checks
+.PHONY: bench early ci signoff signoff-revision own-checks $(addprefix signoff-build-,base strip)
 
 # testbench, lock and mutants on the RTL
 bench:
@@ -26,14 +26,20 @@ ci: bench check-floorplan check-floorplan-bad early
 # The whole sign-off: for each revision, the build to GDS with its ECO stage, the command, then
 # the project's own checks, each run even when an earlier one fails. The strip is also compared
 # pin by pin with the base revision. VARIANT on the command line signs off that revision alone.
+# With `make -j2 signoff` the revisions are built to GDS side by side (the stages share the
+# synthesis under a lock); the commands and checks then run one revision after the other. A build
+# that fails here is tried again, and reported, by its revision's sign-off.
 OWN_CHECKS = scan-flush reset-xcheck clock-check utilization-check slvt-check
 SIGNOFF_VARIANTS = $(if $(filter command line,$(origin VARIANT)),$(VARIANT),base strip)
-signoff:
+signoff: $(addprefix signoff-build-,$(SIGNOFF_VARIANTS))
 	status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) --no-print-directory signoff-revision VARIANT=$$variant || status=1; \
 	done; \
 	exit $$status
+
+signoff-build-%:
+	-$(MAKE) --no-print-directory gds VARIANT=$*
 
 signoff-revision: gds
 	status=0; \
