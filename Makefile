@@ -4,6 +4,7 @@ SHELL := /bin/bash
 VARIANT ?= base
 THREADS ?= 8
 SIGNOFF = signoff run signoff/gcu.toml
+SIGNOFF_BUILDS = signoff-build-base signoff-build-strip
 
 include flow/flow.mk
 include flow/gate_checks.mk
@@ -11,7 +12,7 @@ include flow/layout_checks.mk
 include flow/views.mk
 -include model/model.mk
 
-.PHONY: bench early ci signoff signoff-revision own-checks $(addprefix signoff-build-,base strip)
+.PHONY: bench early ci signoff signoff-revision own-checks $(SIGNOFF_BUILDS)
 
 # testbench, lock and mutants on the RTL
 bench:
@@ -38,7 +39,8 @@ signoff: $(addprefix signoff-build-,$(SIGNOFF_VARIANTS))
 	done; \
 	exit $$status
 
-signoff-build-%:
+# a static pattern rule, since make looks for no implicit rule for a phony target
+$(SIGNOFF_BUILDS): signoff-build-%:
 	-$(MAKE) --no-print-directory gds VARIANT=$*
 
 signoff-revision: gds
