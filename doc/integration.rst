@@ -121,6 +121,35 @@ database (``cmd_valid`` setup and ``bar_ready`` hold, 25 ps each). The strip rev
 checked the same way on the eco-s3 database with the signoff-s2 parasitics, gave 148 of 148 arcs
 within 2 ps, largest difference 0.4 ps (``smem_wr_be[0]``, late, rising).
 
+``make liberty-check LIBERTY_CHECK_CORNER=TT`` and ``=FF`` hold the TT and FF models to the flat
+timing in the same way, each with its corner's parasitics. They ran on the same databases and
+parasitics as the SS checks (eco-8 with signoff-6, eco-s3 with signoff-s2), and every model passed:
+
+.. list-table:: Liberty check at each corner, 148 arcs per model
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - base: largest difference, early clock-to-output above the flat timing
+     - strip: largest difference, early clock-to-output above the flat timing
+     - derated flat slack below the model's, base and strip
+   * - SS
+     - 0.5 ps (``l1_rsp_ready``), 16.4 to 32.5 ps
+     - 0.4 ps (``smem_wr_be[0]``), 18.0 to 34.3 ps
+     - 16.3 to 30.4 ps, 15.6 to 30.5 ps
+   * - TT
+     - 0.5 ps (``l1_rsp_ready``), 12.3 to 24.4 ps
+     - 0.4 ps (``smem_wr_be[0]``), 13.0 to 24.1 ps
+     - 12.9 to 22.6 ps, 12.3 to 22.7 ps
+   * - FF
+     - 0.5 ps (``l1_rsp_ready``), 10.1 to 20.0 ps
+     - 0.4 ps (``smem_wr_be[0]``), 10.5 to 18.8 ps
+     - 11.0 to 19.0 ps, 10.6 to 18.4 ps
+
+The early clock-to-output differs because the model holds only the late arc, as said above: at each
+corner the flat early arrival lies that much earlier, and a hold check at the top through the model
+does not see it. The block itself meets hold at every port with a minimum delay of 0 (Port budgets).
+
 Clock
 -----
 
