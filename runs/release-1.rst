@@ -4,8 +4,9 @@ Release 1.0: both revisions from an empty build
 The release runs built both revisions from an empty ``build/`` at commit b46e36f, whose flow,
 constraints and netlist the release commit keeps unchanged. Synthesis ran once, and the two
 revisions then ran side by side at the flow's 8 threads each (``make gds VARIANT=base`` and
-``VARIANT=strip``). ``make signoff VARIANT=V`` then ran the command with ``--release --record`` on
-each final database, the project's own checks and, for the strip, the pin comparison. The first
+``VARIANT=strip``). ``make signoff VARIANT=V`` then ran the command with ``--record`` on each final
+database, the project's own checks and, for the strip, the pin comparison, and ``--release`` ran
+in a command of its own, since the command takes the two options only in separate runs. The first
 attempt stopped after placement, because the new machine lacked ``xvfb`` for the placement picture.
 Once it was installed, the picture was drawn and the placement kept, since its database did not
 depend on the picture, and the build went on from the clock tree.
@@ -209,6 +210,86 @@ y1, x2, y2 in um)::
    pins: the east pins are not in the base revision's order
    FAIL pins: 4 differences between base/final.odb and checks/pins_moved.odb, table in build/checks/pins_moved.txt
 
+Sign-off from a clean checkout (signoff-7, signoff-s3)
+------------------------------------------------------
+
+``make signoff`` then ran once as a single command on a fresh clone of commit d32b95c, in a folder
+of its own with an empty ``build/`` and an empty ``HOME``::
+
+   make -j2 signoff SIGNOFF="signoff run signoff/gcu.toml --record -j 7"
+
+Since commit e06bd65 the flow, constraints and netlist are unchanged; d32b95c changes only the
+``signoff`` target, which now builds the two revisions side by side before the commands run. The
+first attempt, on commit 4a4e49f, showed that its pattern rule for those builds never ran, because
+make searches no implicit rule for a phony target: the base revision was being built alone. That
+attempt was stopped in its global route stage, the rule was made a static pattern rule (d32b95c),
+and the command was started again on a new clone.
+
+Synthesis ran once (7 min), and the two revisions then reached GDS side by side at the flow's
+8 threads each in 2 h (base 06:31, strip 06:37 after a 04:30 start). The command, the own checks
+and, for the strip, the pin comparison then ran for each revision in turn (signoff-7 and
+signoff-s3), each with ``--record``. The whole command took 2 h 51 min and ended with status 0,
+every step passing::
+
+   SIGNOFF PASS gcu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS clock SS: insertion 320.8 ps (limit 350), skew 77.3 ps (limit 80)
+   SIGNOFF PASS gcu-strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS clock SS: insertion 288.5 ps (limit 350), skew 52.5 ps (limit 80)
+   PASS pins: 0 differences between base/final.odb and strip/final.odb
+
+The command wrote the same figures to runs/signoff.csv as
+signoff-6 and signoff-s2, so the file did not change. ``signoff run signoff/gcu.toml -D variant=V
+--release`` ran on the same clean build, for each revision in a folder of its own (``--out``).
+
+The rebuilt final netlists and DEF are those of eco-8 and eco-s3 byte for byte, and so is the
+base revision's routed and ECO database. The strip's databases from global route on are not
+byte for byte the earlier ones (the cause was not traced), but every figure that the stages print
+is the same
+(global route setup +15.6 ps and hold +1.3 ps, 578,202 um of detailed-route wire, the same ECO
+rounds and 1,238 nets routed again in the first), and so are the final netlist and DEF. The run
+redid every stage, among them the placement and the base revision's ECO stage, whose records the
+first release build had set by hand (see above), with ``xvfb`` installed for the pictures.
+
+.. list-table:: The clean-checkout run against the README (Targets and results)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base, signoff-7
+     - strip, signoff-s3
+   * - ``make -j2 signoff``, command with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed (frozen table included)
+   * - ``--release`` on the same build
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - setup WNS at SS, TT and FF
+     - +10.7, +121.0 and +162.1 ps, as in the README
+     - +15.3, +155.7 and +209.7 ps, as in the README
+   * - hold WNS at SS, TT and FF
+     - +16.3, +11.6 and +2.9 ps, as in the README
+     - +11.2, +11.7 and +5.0 ps, as in the README
+   * - clock pin slew at TT
+     - 57.9 ps, as in the README
+     - 59.9 ps, as in the README
+   * - insertion and skew at SS (own check)
+     - 320.8 and 77.3 ps, as in the README
+     - 288.5 and 52.5 ps, as in the README
+   * - static IR drop, worse rail
+     - 1.25% (8.7 mV), as in the README
+     - 1.48% (10.3 mV), as in the README
+   * - power, cell area, wire
+     - 130.8 mW, 11,873 um2, 559,455 um, as in the README
+     - 129.8 mW, 11,792 um2, 578,836 um, as in the README
+   * - scan flush, reset X-check, utilization, SLVT (own checks)
+     - pass: 32 chains and 16,570 flops, 49.25%, 2.57%
+     - pass: 32 chains and 16,570 flops, 54.01%, 2.77%
+   * - pin comparison
+     - (strip only)
+     - PASS, 0 differences (west 735, north 195, south 575 identical, east 36 shifted 13.446 um)
+
+Every figure of the clean-checkout run is the README's, so the release keeps its records.
+
 Left open
 ---------
 
@@ -217,8 +298,3 @@ Left open
   ``u_tracker.link[1][464]``, lies behind a gate below it (59.7 ps in signoff-s1).
 * The base revision's skew at SS is 77.3 ps against 80 ps. Twelve clock gates are held below the
   size that 60 ps at SS would ask, and meet the TT limit.
-* The first release attempt lacked ``xvfb``, and its placement stage was completed by drawing the
-  picture by hand and setting the stage's record, rather than by a second placement run.
-* ``make signoff`` did not run as one command from a clean checkout. The build ran as ``make gds``
-  for each revision from an empty build folder, and ``make signoff`` then ran on it, with the
-  base revision's ECO record set as described above.

@@ -48,3 +48,5 @@ eco-s2,b46e36f,ECO,13.2,0.0,3.5,,0,11792,54.01,strip; two rounds; 559 clock gate
 signoff-s1,b46e36f,sign-off,13.2,0.0,3.5,0,0,11792,54.01,eco-s2 database; FAIL: clock pin slew 60.064 ps at TT at 1 pin behind an ICGx5; own checks pass (skew 52.5 ps at SS); pins equal to the base
 eco-s3,e06bd65,ECO,15.3,0.0,5.0,,0,11792,54.01,strip; two rounds; 558 clock gates upsized; one ICGx5 copied for its registers' slew; 11 hold buffers; 1317 nets routed again
 signoff-s2,e06bd65,sign-off,15.3,0.0,5.0,0,0,11792,54.01,eco-s3 database; SIGNOFF PASS; own checks and pin comparison pass (skew 52.5 ps at SS; insertion 288.5 ps; clock pin slew 59.9 ps at TT); IR 1.48%
+signoff-7,d32b95c,sign-off,10.7,0.0,2.9,0,0,11873,49.25,clean checkout; make -j2 signoff rebuilt eco-8's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks pass (insertion 320.8 ps; skew 77.3 ps at SS); --release PASS (29)
+signoff-s3,d32b95c,sign-off,15.3,0.0,5.0,0,0,11792,54.01,clean checkout; make -j2 signoff rebuilt eco-s3's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks and pin comparison pass (insertion 288.5 ps; skew 52.5 ps at SS); --release PASS (30)

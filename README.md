@@ -9,14 +9,17 @@ starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 ![base revision, final database of eco-8](runs/base_final_small.png)
 
 Both revisions are signed off: the base outline and the strip, which gives up a 13.446 um band on
-the east edge. Each was built from an empty build folder, taken through its ECO stage to GDS and
-passed `signoff run signoff/gcu.toml --release` and every own check (see Release 1.0 below).
+the east edge. `make -j2 signoff` rebuilt both from a clean checkout, through their ECO stages to
+GDS, and each passed the sign-off command, every own check and `signoff run signoff/gcu.toml
+--release` (see Release 1.0 below).
 
 ## Targets and results
 
 Base revision: final database of eco-8 (flow of commit b46e36f), signed off as signoff-6. Strip
 revision: final database of eco-s3 (flow of commit e06bd65), signed off as signoff-s2. The
-commands, own checks and pin comparison ran through `make signoff`. The records are
+commands, own checks and pin comparison ran through `make signoff`. A single `make -j2 signoff`
+on a clean checkout of commit d32b95c (signoff-7 and signoff-s3) rebuilt the same final netlists
+and DEF byte for byte and gave every figure below again. The records are
 [runs/release-1.rst](runs/release-1.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 | target | required | base | strip |
@@ -52,17 +55,16 @@ range of 8 to 32 that comes nearest the planned size (71,487 cells at 16). The d
 Release 1.0 is the commit that adds runs/release-1.rst. Its flow is that of commit e06bd65, and it
 was signed off by signoff-6 (base) and signoff-s2 (strip), recorded in runs/signoff.csv, and by
 `signoff run signoff/gcu.toml -D variant=V --release` for each revision. Both final databases come
-from that flow, since the base revision's scripts changed after its build only in a step that
-copies no gate there (runs/release-1.rst).
+from that flow: `make -j2 signoff` on a clean checkout of commit d32b95c, whose flow is that of
+e06bd65, rebuilt both revisions to the same final netlists and DEF, signed them off again
+(signoff-7 and signoff-s3) with the same figures, and `--release` passed on that build for both
+(runs/release-1.rst).
 
 Not signed off, or signed off with a caveat:
 
 - The register files have only typical timing and power views, so their paths, the power and the
   IR drop are estimates.
 - One mutant (`gcu_barrier.v:78`) survives. doc/verification.rst argues that no port case exists.
-- `make signoff` did not run as a single command from a clean checkout. Both revisions were built
-  with `make gds` from an empty build folder and then signed off with `make signoff` on that build
-  (runs/release-1.rst says where a stage's record was set by hand).
 - The strip's worst clock pin reads 59.9 ps at TT against 60 ps, which leaves almost no margin.
 - The base revision's skew at SS is 77.3 ps against 80 ps. The ECO stage holds it there by
   keeping 12 clock gates below the size that their registers' slew asks for at SS (they meet the
