@@ -24,24 +24,24 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline is sized for the routed design. Clock tree, hold and timing repair grew the cell
+# Expected routed area, for the record only. Clock tree, hold and timing repair grew the cell
 # area by this factor from synthesis (with scan flops) to global route in grt-2.
 set routed_growth 1.079
 set design_area [expr {$cell_area * $routed_growth + $macro_area}]
 
-# outline targets
+# Fixed outline. The SM top places the block by its abstract, so a new netlist or tool must
+# never move it. The figures are those that the routed area gave at 49% and 54%, and the
+# utilization check on the final database judges the fit.
+set core_height 215.730
+set base_width 143.964
+set strip_width 130.518
 set utilization(base) 0.49
 set utilization(strip) 0.54
-set aspect 1.5
 set site_width 0.054
 set row_height 0.270
 set margin 1.080
 if {![info exists utilization($variant)]} {
   utl::error FLW 10 "unknown variant $variant"
-}
-
-proc snap {value step} {
-  return [format %.3f [expr {round($value / $step) * $step}]]
 }
 
 proc snap_down {value step} {
@@ -75,19 +75,6 @@ set descriptor_queue [find_macros fakeregfile_32x46 {^u_desc_queue\M} 2]
 set index_buffer [find_macros fakeregfile_64x64 {^u_index_fetch\M} 1]
 set tracker [find_macros fakeregfile_128x64 {^u_tracker\M} 2]
 set staging_lanes [find_macros fakeregfile_128x64 {^u_stage_buf\M} 8]
-
-proc outline {core_width core_height} {
-  global margin platform
-  foreach row [[ord::get_db_block] getRows] {
-    odb::dbRow_destroy $row
-  }
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-  source $platform/openRoad/make_tracks.tcl
-}
 
 set macro_halo 0.540
 set stack_gap 1.080
@@ -124,107 +111,45 @@ proc macro_height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 }
 
+set core_width [expr {$variant eq "base" ? $base_width : $strip_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
 # Macro plan, in core coordinates of the base outline. A strip along the west edge holds the
 # shared-memory write registers beside their pins. The staging buffer stands in two columns
 # of four with its pins facing the channel between them, lanes in order from the south, even
 # lanes in the west column. The tracker banks face west to the decode stage in that channel.
-proc place_macros {core_width core_height} {
-  global staging_lanes tracker index_buffer descriptor_queue
-  global south_band stack_gap staging_channel tracker_channel west_strip
-  set lane_width [macro_width [lindex $staging_lanes 0]]
-  set lane_height [macro_height [lindex $staging_lanes 0]]
-  set east_column [expr {$west_strip + $lane_width + $staging_channel}]
-  foreach inst $staging_lanes lane {0 1 2 3 4 5 6 7} {
-    set y [expr {$south_band + ($lane / 2) * ($lane_height + $stack_gap)}]
-    if {$lane % 2 == 0} {
-      put_macro $inst $west_strip $y MY
-    } else {
-      put_macro $inst $east_column $y R0
-    }
-  }
-  set tracker_x [expr {$east_column + $lane_width + $tracker_channel}]
-  foreach inst $tracker bank {0 1} {
-    set y [expr {$south_band + $bank * ([macro_height $inst] + $stack_gap)}]
-    put_macro $inst $tracker_x $y R0
-  }
-  set inst [lindex $index_buffer 0]
-  put_macro $inst 0 [expr {$core_height - [macro_height $inst]}] MY
-  set x [expr {0.42 * $core_width}]
-  foreach inst $descriptor_queue {
-    put_macro $inst $x [expr {$core_height - [macro_height $inst]}] R0
-    set x [expr {$x + [macro_width $inst] + 8.0}]
+set lane_width [macro_width [lindex $staging_lanes 0]]
+set lane_height [macro_height [lindex $staging_lanes 0]]
+set east_column [expr {$west_strip + $lane_width + $staging_channel}]
+foreach inst $staging_lanes lane {0 1 2 3 4 5 6 7} {
+  set y [expr {$south_band + ($lane / 2) * ($lane_height + $stack_gap)}]
+  if {$lane % 2 == 0} {
+    put_macro $inst $west_strip $y MY
+  } else {
+    put_macro $inst $east_column $y R0
   }
 }
-
-proc insert_taps {} {
-  global platform macro_halo
-  tapcell -distance 25 \
-    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tracker_x [expr {$east_column + $lane_width + $tracker_channel}]
+foreach inst $tracker bank {0 1} {
+  set y [expr {$south_band + $bank * ([macro_height $inst] + $stack_gap)}]
+  put_macro $inst $tracker_x $y R0
+}
+set inst [lindex $index_buffer 0]
+put_macro $inst 0 [expr {$core_height - [macro_height $inst]}] MY
+set x [expr {0.42 * $base_width}]
+foreach inst $descriptor_queue {
+  put_macro $inst $x [expr {$core_height - [macro_height $inst]}] R0
+  set x [expr {$x + [macro_width $inst] + 8.0}]
 }
 
-proc tap_area {} {
-  global dbu
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-  }
-  return $area
-}
-
-proc remove_taps {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-
-# base outline at 1.5:1; the strip keeps its height and gives up an east band
-proc base_size {area tap_share} {
-  global utilization aspect site_width row_height
-  set core_area [expr {$area / ($utilization(base) - $tap_share)}]
-  set height [snap [expr {sqrt($core_area * $aspect)}] $row_height]
-  set width [snap [expr {$core_area / $height}] $site_width]
-  return [list $width $height]
-}
-
-proc variant_width {area tap_share height} {
-  global utilization variant site_width
-  return [snap [expr {$area / (($utilization($variant) - $tap_share) * $height)}] $site_width]
-}
-
-proc measure_tap_share {core_width core_height base_width} {
-  outline $core_width $core_height
-  place_macros $base_width $core_height
-  insert_taps
-  set share [expr {[tap_area] / ($core_width * $core_height)}]
-  remove_taps
-  return $share
-}
-
-# Tap cells take a share of the core that depends on the outline and the macros. It is
-# measured on a first outline, and the strip measures its own at the base height.
-lassign [base_size $design_area 0.0] base_width core_height
-set tap_share [measure_tap_share $base_width $core_height $base_width]
-lassign [base_size $design_area $tap_share] base_width core_height
-set core_width $base_width
-if {$variant ne "base"} {
-  set core_width [variant_width $design_area $tap_share $core_height]
-  set tap_share [measure_tap_share $core_width $core_height $base_width]
-  set core_width [variant_width $design_area $tap_share $core_height]
-}
-outline $core_width $core_height
-place_macros $base_width $core_height
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 set east_limit [expr {$core_left + (1.0 - $east_band) * $base_width}]
 
 # macros legal: inside the core, on the grid, R0 or MY, apart, and clear of the east band
@@ -252,8 +177,15 @@ foreach inst [concat $staging_lanes $tracker $index_buffer $descriptor_queue] {
   lappend placed $inst
 }
 
-insert_taps
-set tap_area [tap_area]
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
 
 # Placement blockages. Other macros' pin edges keep a soft channel clear of logic. The staging
 # channel holds the return path's registers, so it only gets a density cap.

@@ -1,4 +1,5 @@
-# base outline: 49% utilization of the routed design at a height of 1.5 times the width
+# base outline: 146.124 um by 217.890 um (31,839 um2), 49% utilization of the routed design
 [[goal]]
 figure = "die_area_um2"
-max = 35300
+min = 31800
+max = 31900

@@ -1,4 +1,5 @@
-# strip outline: the base height, with the east band given up for 54% utilization
+# strip outline: the base height, 132.678 um wide (28,909 um2), 54% utilization of the routed design
 [[goal]]
 figure = "die_area_um2"
-max = 32100
+min = 28870
+max = 28950
