@@ -5,9 +5,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# scan enable held high while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -42,6 +39,11 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
+# scan_en is no constant here. It falls after the last shift edge and must settle at every SE
+# pin and clock gate before the capture edge, and rise again after it, so its tree is timed for
+# setup and hold at the shift period with the scan ports' budget.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 2000 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out[*]]

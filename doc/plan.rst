@@ -203,8 +203,14 @@ The tree is built in these steps (``flow/cts.tcl``):
 The global router has no layer range for a single net, so the trunk is routed on M4 to M7 like the
 rest of the clock, under its wider rule.
 
-Clock gates are ``ICG`` cells whose test enable is ``scan_en``. The ``shift`` mode holds ``scan_en``
-at 1 by case analysis, and ``func`` holds it at 0.
+Clock gates are ``ICG`` cells whose test enable is ``scan_en``. The ``func`` mode holds ``scan_en``
+at 0 by case analysis. In the ``shift`` mode ``scan_en`` is a timed input with the scan ports' budget
+(0 to 2 ns of the 10 ns period), since it falls after the last shift edge and must reach every ``SE``
+pin and clock gate before the capture edge, and rise again after it. Its tree is checked for setup
+and hold there. The flow keeps the tree out of the 1 ns repair, and the ECO stage gives each group of
+enables that misses hold by less than 10 ps of margin a delay cell (``HB1xp67`` or ``HB4xp67``) in
+front of it. Before that fix, flops beside the ``scan_en`` pin whose clock arrives late missed hold by
+up to 41.5 ps at SS in the base revision and 17.7 ps at FF in the strip (scan-en-1).
 
 The macros need 50 ps of hold on their inputs at every corner. The inputs of every macro come from
 registers, and about five hold buffers an input are planned at the macro pin edges.
@@ -359,12 +365,46 @@ logic is not shared across unit boundaries.
      - 12,899
      - 3,247
 
-The outline is sized for the routed design at 49% (54% for the strip), counting cells, tap cells
-and macros and leaving out fill. Scan replacement, the clock tree, hold buffers and timing repair
-grow the cell area from synthesis to the routed database. In signoff-1 (16 lines) the synthesized
-cells, counted at the size of their scan flops, took 11,353 um2 and the routed cells 13,602 um2, a
-growth of 1.198. The floorplan stage applies that factor to the synthesized cell area, adds the
-macros and the tap cells, and sets the core at 1.5 times as tall as it is wide.
+The outline is fixed, because the SM top places the block by its abstract. It was sized once, in the
+floorplan of the release 1.0 build (eco-8 and eco-s3), for the routed design at 49% (54% for the
+strip), counting cells, tap cells and macros and leaving out fill. Scan replacement, the clock tree,
+hold buffers and timing repair grow the cell area from synthesis to the routed database, by a factor
+of 1.079 from the synthesized cells (at the size of their scan flops) to global route in grt-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - strip
+   * - synthesized cells, at the size of their scan flops (um2)
+     - 10,929.5
+     - 10,929.5
+   * - expected routed cells, times 1.079 (um2)
+     - 11,792.9
+     - 11,792.9
+   * - macros (um2)
+     - 3,247.3
+     - 3,247.3
+   * - tap and end cells (um2)
+     - 175.9
+     - 166.8
+   * - core, width x height (um)
+     - 143.964 x 215.730
+     - 130.518 x 215.730
+   * - die, with 1.080 um of margin (um)
+     - 146.124 x 217.890
+     - 132.678 x 217.890
+   * - die area (um2)
+     - 31,839
+     - 28,909
+   * - expected utilization
+     - 48.99%
+     - 54.01%
+
+The base core height is a whole number of rows and was chosen at 1.5 times the width. Both widths
+are whole numbers of sites. The flow takes the core sizes as fixed figures, and the utilization check
+on the final database judges the fit (49.25% and 54.01% in release 1.0).
 
 Power grid
 ----------

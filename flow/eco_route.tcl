@@ -357,6 +357,53 @@ if {$over_limits} {
 foreach net [dict values $scan_nets] {
   $net setDoNotTouch 0
 }
+
+# Scan enable hold. The shift mode times scan_en for hold from the mean clock arrival, and SE
+# pins one buffer from the port whose flops are clocked late saw it up to 42 ps too early at SS
+# and 24 ps at FF (scan-en-1). The repair above leaves the tree alone, so on each leaf net the
+# enables that miss get a delay cell in front of them, in passes until none misses. An HB1xp67
+# adds about 18 ps at FF into one load and an HB4xp67 about 35.
+unset_path_exceptions -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set scan_hold_margin 10.0
+set delay_cells 0
+for {set pass 1} {1} {incr pass} {
+  set misses {}
+  set slacks {}
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $scan_hold_margin] {
+    set pin [get_property $path endpoint]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend misses [$net getName] $pin
+    dict set slacks $pin [get_property $path slack]
+  }
+  if {![dict size $misses]} break
+  set enables [llength [concat {*}[dict values $misses]]]
+  if {$pass > 6} {
+    utl::warn FLW 115 "scan enable hold: $enables enables still below $scan_hold_margin ps after six passes"
+    break
+  }
+  dict for {name pins} $misses {
+    set worst $scan_hold_margin
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      set worst [expr {min($worst, [dict get $slacks $pin])}]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sx [expr {$sx + double($x) / [$block getDbUnitsPerMicron]}]
+      set sy [expr {$sy + double($y) / [$block getDbUnitsPerMicron]}]
+    }
+    set count [llength $pins]
+    set cell [expr {$scan_hold_margin - $worst > 20.0 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+      -buffer_name scan_enable_hold -net_name scan_enable_hold
+    incr delay_cells
+  }
+  utl::info FLW 113 "scan enable hold, pass $pass: $enables enables on [dict size $misses] nets below $scan_hold_margin ps"
+}
+utl::info FLW 114 "$delay_cells delay cells on the scan enable tree"
 report_corners "after the repair, on the routed parasitics"
 
 # only new and resized cells move
