@@ -26,10 +26,11 @@ from the routed database (``final.odb``, ``final.def``, ``final.v`` and ``final.
      - abstract with every pin on its layer, the M9 supply straps as the ``VDD`` and ``VSS`` pins,
        and one obstruction over the whole block on each layer from M1 to M8
      - an obstruction on M9, so that the top's M9 straps can land on the supply pins
-   * - ``gcu_SS.lib``, ``gcu_TT.lib``, ``gcu_FF.lib``
-     - timing models of the functional mode, each written in a session with only its corner loaded
-     - the on-chip variation derate, the early clock-to-output, arcs of ``scan_in``, the shift mode
-       and power
+   * - ``gcu_MODE_CORNER.lib`` and ``gcu_MODE_CORNER_early.lib``, for the modes ``func`` and
+       ``shift`` and the corners ``SS``, ``TT`` and ``FF``
+     - timing models for late and early analysis of each mode at each corner, each pair written in
+       a session with only its corner loaded
+     - the on-chip variation derate and power
    * - ``gcu.v``
      - final netlist, with scan, clock tree and repair cells
      -
@@ -67,88 +68,221 @@ a setup WNS of -98.1 ps at SS against -98.6 ps with ``constraints/gcu_func.sdc``
 Timing models
 -------------
 
-Each model is written by ``write_timing_model`` from the final database with its corner's parasitics,
-in a session with only that corner loaded. The constraints are the functional mode's without
-``set_driving_cell`` and ``set_load``. The model writer would otherwise count the driving cell into
-every arc, and each output's load a second time into its clock-to-output arc.
-A model holds the setup and hold constraint of each input against ``clk``, one clock-to-output arc of
-each output as a table of the output load, and the earliest and latest insertion delay of ``clk``.
+Each revision has a late and an early timing model of each mode at each corner. The library name of
+each file is its file name without ``.lib``.
+
+.. list-table:: Timing models
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - files
+     - mode
+     - read by the top with
+   * - ``gcu_func_SS.lib``, ``gcu_func_TT.lib``, ``gcu_func_FF.lib``
+     - functional
+     - ``read_liberty -max``
+   * - ``gcu_func_SS_early.lib``, ``gcu_func_TT_early.lib``, ``gcu_func_FF_early.lib``
+     - functional
+     - ``read_liberty -min``
+   * - ``gcu_shift_SS.lib``, ``gcu_shift_TT.lib``, ``gcu_shift_FF.lib``
+     - scan shift
+     - ``read_liberty -max``
+   * - ``gcu_shift_SS_early.lib``, ``gcu_shift_TT_early.lib``, ``gcu_shift_FF_early.lib``
+     - scan shift
+     - ``read_liberty -min``
+
+A late model is written by ``write_timing_model`` from the final database with its corner's
+parasitics, in a session with only that corner loaded. With several corners loaded, the fast model
+would get the slow clock-to-output. The constraints are the mode's (``constraints/gcu_func.sdc`` or
+``constraints/gcu_shift.sdc``) without ``set_driving_cell`` and ``set_load``, because the model
+writer would otherwise count the driving cell into every arc, and each output's load a second time
+into its clock-to-output arc. A model holds the setup and hold constraint of each input against
+``clk``, one clock-to-output arc of each output as a table of the output load, and the earliest and
+latest insertion delay of ``clk``.
+
+``write_timing_model`` in the installed OpenROAD writes maximum delays only and has no option for
+minimum delays. The early model is therefore written in the same session as a copy of the late one,
+in which the rising and the falling clock-to-output table of each output are moved by the
+difference between the early and the late arrival at that output. The arrivals are measured on the
+flat database with its parasitics and without derates, as the model writer sees it. The writer
+builds each table as the output driver's delay at each load plus a fixed delay, so the moved table
+keeps its dependence on the load. Apart from these tables and its library name, the early model is
+the late one. On the eco-8 database the tables move 16.6 to 34.9 ps earlier at SS, 12.5 to 24.6 ps at TT
+and 10.3 to 20.1 ps at FF, in both modes.
+
+The top reads both models of a corner into that corner, the late one for setup checks and late
+arrivals and the early one for hold checks and early arrivals. For the functional mode at SS:
+
+.. code-block:: tcl
+
+   read_liberty -corner SS -max gcu_func_SS.lib
+   read_liberty -corner SS -min gcu_func_SS_early.lib
+
+The other corners are read in the same way, and the top's shift-mode analysis reads the
+``gcu_shift`` files instead.
+
+The functional models have no arcs of ``scan_en``, which the functional constraints hold at 0. The
+shift models are written from the shift constraints with the 10 ns clock, in which ``scan_en`` is a
+timed input, so they add its setup and hold constraints and are otherwise the functional models.
+``scan_en`` reaches the ``SE`` pin of every scan flop through a buffer tree, so its setup
+constraint is large, 2,108 ps at SS on the eco-8 database. ``rst_n`` has a setup arc from its
+maximum delay, which ignores the clock latency, and the check below leaves it out.
 
 ``write_timing_model`` ignores the derates of the constraints, so the models hold the corner's timing
-without the 5% on-chip variation, and the top must apply its own derate to the block's arcs. The
-clock-to-output arc is the late one, and the top's hold checks on paths that start at the block's
-outputs take it as the early arrival too. ``scan_in`` has no arcs, because the functional mode does not
-use the chains.
+without the 5% on-chip variation, and the top must apply its own derate to the block's arcs.
 
 The register files have only a typical Liberty view, which the block uses at every corner with a
 wider derate. Every figure that rests on it is an estimate. This covers the models' arcs that start
 or end at a register file, the insertion delay of their clock pins, and the slack of every path
 through them.
 
-``make liberty-check`` holds the SS model to the flat timing of the block at its ports. The flat side
-reads the final database, the SS parasitics and the functional constraints without driving cells and
-port delays, sets the clock uncertainty to zero and loads each output with 5 fF. It then takes the
-worst slack with zero port delays from each sampled input to the registers (setup and hold) and from
-the registers to each sampled output (late and early). The sample is every single-bit port but
-``clk`` and ``rst_n``, and the lowest, middle and highest bit of each bus but ``scan_in``. The model
-side links the model in ``sta`` under a propagated clock and takes the same slacks. The check fails
-when a setup, hold or late slack differs by more than 2 ps from the flat timing without derates, or
-when only one side finds a path. It
-reports, without judging them, how far the early arrival and the derated flat timing lie from the
-model. ``make liberty-check-bad`` lengthens the setup constraint of ``cmd_valid`` and the hold
-constraint of ``bar_ready`` by 25 ps in a copy of the model, and the check must refuse those two arcs
-and no other input arc.
+Liberty check
+~~~~~~~~~~~~~
 
-.. list-table:: Liberty check at SS, eco-8 database with the signoff-6 parasitics
+``make liberty-check LIBERTY_CHECK_MODE=MODE LIBERTY_CHECK_CORNER=CORNER`` holds the two models of
+one mode and corner to the flat timing of the block at its ports (the defaults are ``func`` and
+``SS``). ``make liberty-check-all`` runs it for both modes at the three corners, each in sessions of
+its own. The flat side reads the final database, the corner's parasitics and the mode's constraints
+without driving cells and port delays, sets the clock uncertainty to zero and loads each output with
+5 fF. It then takes the worst slack with zero port delays from each sampled input to the registers
+(setup and hold) and from the registers to each sampled output (late and early). The sample is every
+single-bit port but ``clk`` and ``rst_n``, and the lowest, middle and highest bit of each bus. The
+model side reads the late model with ``read_liberty -max`` and the early one with ``-min``, links
+them in ``sta`` under a propagated clock and takes the same slacks. The check fails when a slack
+differs by more than 2 ps from the flat timing without derates, when only one side finds a path, or
+when a file is missing. It reports, without judging it, how far the derated flat slack lies below
+the models'.
+
+``make liberty-check-bad`` copies the two models of the same mode and corner, lengthens the setup
+constraint of ``cmd_valid`` in the late copy, and the hold constraint of ``bar_ready`` and the
+rising early clock-to-output of ``cmd_credit`` in the early copy, each by 25 ps. Each arc is moved in
+the model that the top reads it from. The check must refuse those three arcs and no other. On the
+eco-8 database in the functional mode at SS it gave::
+
+   FAIL liberty func SS: bar_ready hold rise: slack -145.1 ps with the model, -120.1 ps flat
+   FAIL liberty func SS: cmd_valid setup rise: slack 1077.5 ps with the model, 1102.5 ps flat
+   FAIL liberty func SS: cmd_credit early rise: slack 371.5 ps with the model, 346.8 ps flat
+   the Liberty check refused the moved arcs
+
+It refused the same three arcs, and no other, on the eco-s3 database at SS and on the eco-8
+database in the shift mode at SS.
+
+In the tables below, the late difference is the largest of the setup and late clock-to-output
+arcs, which the top takes from the late model, and the early difference the largest of the hold
+and early clock-to-output arcs, taken from the early model. A positive difference is a model slack
+above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
+fewer.
+
+.. list-table:: Liberty check of the base revision, eco-8 database with the signoff-6 parasitics
    :header-rows: 1
-   :widths: 55 45
+   :widths: 10 10 10 22 22 16 10
 
-   * - arcs
-     - model against the flat timing
-   * - setup and hold of the sampled inputs, and clock-to-output of the sampled outputs, late,
-       rising and falling (148)
-     - all within 2 ps, largest difference 0.5 ps (``l1_rsp_ready``, late, rising)
-   * - clock-to-output, early
-     - the model 16.4 to 32.5 ps later than the flat timing
-   * - every compared arc, against the flat timing with derates
-     - the flat slack 16.3 to 30.4 ps below the model's
+   * - mode
+     - corner
+     - arcs
+     - late difference (ps)
+     - early difference (ps)
+     - derated flat slack below the models' (ps)
+     - result
+   * - func
+     - SS
+     - 228
+     - 0.5 (``l1_rsp_ready``)
+     - -0.5 (``l1_rsp_ready``)
+     - 16.3 to 30.4
+     - pass
+   * - func
+     - TT
+     - 228
+     - 0.5 (``l1_rsp_ready``)
+     - -0.5 (``l1_rsp_ready``)
+     - 12.9 to 22.6
+     - pass
+   * - func
+     - FF
+     - 228
+     - 0.5 (``l1_rsp_ready``)
+     - -0.5 (``l1_rsp_ready``)
+     - 10.9 to 19.0
+     - pass
+   * - shift
+     - SS
+     - 232
+     - 0.5 (``l1_rsp_ready``)
+     - -0.5 (``l1_rsp_ready``)
+     - 15.8 to 124.7
+     - pass
+   * - shift
+     - TT
+     - 232
+     - 0.5 (``l1_rsp_ready``)
+     - -0.5 (``l1_rsp_ready``)
+     - 12.5 to 105.1
+     - pass
+   * - shift
+     - FF
+     - 232
+     - 0.5 (``l1_rsp_ready``)
+     - -0.5 (``l1_rsp_ready``)
+     - 10.7 to 95.0
+     - pass
 
-On the route-2 database the clock-to-output arcs had read 11.7 to 14.8 ps late, because the model
-was then written with the outputs' ``set_load`` in its constraints. The model writer took the
-arrival at each output from delays already computed with that load, and then counted the load
-again in the arc's table. ``make liberty-check-bad`` refused exactly its two altered arcs on the same
-database (``cmd_valid`` setup and ``bar_ready`` hold, 25 ps each). The strip revision's SS model,
-checked the same way on the eco-s3 database with the signoff-s2 parasitics, gave 148 of 148 arcs
-within 2 ps, largest difference 0.4 ps (``smem_wr_be[0]``, late, rising).
-
-``make liberty-check LIBERTY_CHECK_CORNER=TT`` and ``=FF`` hold the TT and FF models to the flat
-timing in the same way, each with its corner's parasitics. They ran on the same databases and
-parasitics as the SS checks (eco-8 with signoff-6, eco-s3 with signoff-s2), and every model passed:
-
-.. list-table:: Liberty check at each corner, 148 arcs per model
+.. list-table:: Liberty check of the strip revision, eco-s3 database with the signoff-s2 parasitics
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 10 10 22 22 16 10
 
-   * - corner
-     - base: largest difference, early clock-to-output above the flat timing
-     - strip: largest difference, early clock-to-output above the flat timing
-     - derated flat slack below the model's, base and strip
-   * - SS
-     - 0.5 ps (``l1_rsp_ready``), 16.4 to 32.5 ps
-     - 0.4 ps (``smem_wr_be[0]``), 18.0 to 34.3 ps
-     - 16.3 to 30.4 ps, 15.6 to 30.5 ps
-   * - TT
-     - 0.5 ps (``l1_rsp_ready``), 12.3 to 24.4 ps
-     - 0.4 ps (``smem_wr_be[0]``), 13.0 to 24.1 ps
-     - 12.9 to 22.6 ps, 12.3 to 22.7 ps
-   * - FF
-     - 0.5 ps (``l1_rsp_ready``), 10.1 to 20.0 ps
-     - 0.4 ps (``smem_wr_be[0]``), 10.5 to 18.8 ps
-     - 11.0 to 19.0 ps, 10.6 to 18.4 ps
+   * - mode
+     - corner
+     - arcs
+     - late difference (ps)
+     - early difference (ps)
+     - derated flat slack below the models' (ps)
+     - result
+   * - func
+     - SS
+     - 228
+     - 0.4 (``smem_wr_be[0]``)
+     - -0.4 (``l1_rsp_ready``)
+     - 15.1 to 30.5
+     - pass
+   * - func
+     - TT
+     - 228
+     - 0.4 (``smem_wr_be[0]``)
+     - -0.4 (``l1_rsp_ready``)
+     - 11.9 to 22.7
+     - pass
+   * - func
+     - FF
+     - 228
+     - 0.4 (``smem_wr_be[0]``)
+     - -0.4 (``l1_req_tag[4]``)
+     - 10.3 to 18.4
+     - pass
+   * - shift
+     - SS
+     - 232
+     - 0.4 (``smem_wr_be[0]``)
+     - -0.4 (``l1_rsp_ready``)
+     - 15.1 to 114.3
+     - pass
+   * - shift
+     - TT
+     - 232
+     - 0.4 (``smem_wr_be[0]``)
+     - -0.4 (``l1_rsp_ready``)
+     - 11.9 to 95.9
+     - pass
+   * - shift
+     - FF
+     - 232
+     - 0.4 (``smem_wr_be[0]``)
+     - -0.4 (``l1_req_tag[4]``)
+     - 10.3 to 86.6
+     - pass
 
-The early clock-to-output differs because the model holds only the late arc, as said above: at each
-corner the flat early arrival lies that much earlier, and a hold check at the top through the model
-does not see it. The block itself meets hold at every port with a minimum delay of 0 (Port budgets).
+In the shift mode the derated gap above 30.5 ps is that of the setup of ``scan_en``, whose long
+buffer tree takes the full 5% derate.
 
 Clock
 -----

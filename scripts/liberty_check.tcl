@@ -1,13 +1,14 @@
 set side $::env(SIDE)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set check_dir $::env(CHECK_DIR)
-set table $check_dir/flat_$corner.txt
+set table $check_dir/flat_${mode}_$corner.txt
 set wrapper $check_dir/gcu_model_top.v
 set tolerance 2.0
 set output_load 5.0
 
 proc fail {message} {
-  puts "FAIL liberty $::corner: $message"
+  puts "FAIL liberty $::mode $::corner: $message"
   exit 1
 }
 
@@ -62,21 +63,20 @@ if {$side eq "flat"} {
   read_corner_parasitics $::env(SPEF)
 
   # the model's constraints, apart from the port delays that the model writer replaces
-  set file [open $::env(SDC_FUNC)]
+  set file [open $::env(SDC_[string toupper $mode])]
   set constraints [read $file]
   close $file
   regsub -all -line {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s.*$} $constraints "" constraints
-  set file [open $check_dir/flat_func.sdc w]
+  set file [open $check_dir/flat_$mode.sdc w]
   puts -nonewline $file $constraints
   close $file
   set ::clock_tree_built 1
-  read_constraints $check_dir/flat_func.sdc
+  read_constraints $check_dir/flat_$mode.sdc
   set_clock_uncertainty 0 [get_clocks clk]
   set_load $output_load [all_outputs]
 
   # Sample: every single-bit port and the lowest, middle and highest bit of each bus. rst_n is
-  # bounded by a maximum delay without clock latency. The functional mode leaves the chains
-  # unused, and the model holds no arcs for scan_in.
+  # bounded by a maximum delay without clock latency, so it is left out.
   set singles {}
   set bus_bits {}
   set bus_direction {}
@@ -99,7 +99,6 @@ if {$side eq "flat"} {
     }
   }
   dict for {base bits} $bus_bits {
-    if {$base eq "scan_in"} continue
     set bits [lsort -integer $bits]
     foreach bit [lsort -unique -integer [list [lindex $bits 0] [lindex $bits [expr {[llength $bits] / 2}]] [lindex $bits end]]] {
       lappend [dict get $bus_direction $base]s "$base\[$bit\]"
@@ -139,12 +138,12 @@ if {$side eq "flat"} {
   puts $file "  gcu u_model ([join $connections {, }]);"
   puts $file "endmodule"
   close $file
-  puts "liberty $corner: [llength $inputs] inputs and [llength $outputs] outputs sampled, table in $table"
+  puts "liberty $mode $corner: [llength $inputs] inputs and [llength $outputs] outputs sampled, table in $table"
   exit 0
 }
 
-# model side, in sta
-foreach file [list $::env(LIBERTY) $table $wrapper] {
+# model side, in sta, with the late model for max and the early one for min analysis as at the top
+foreach file [list $::env(LIBERTY) $::env(LIBERTY_EARLY) $table $wrapper] {
   if {![file exists $file]} {
     fail "no file $file"
   }
@@ -161,7 +160,8 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-read_liberty $::env(LIBERTY)
+read_liberty -max $::env(LIBERTY)
+read_liberty -min $::env(LIBERTY_EARLY)
 read_verilog $wrapper
 link_design gcu_model_top
 # propagated, so that the model's clock-tree arcs count as they will at the top
@@ -171,9 +171,8 @@ set_load $output_load [all_outputs]
 
 set compared 0
 set failed 0
-set worst 0.0
-set worst_at ""
-set early_gap {}
+set worst {late 0.0 early 0.0}
+set worst_at {late "" early ""}
 set derate_gap {}
 dict for {key model} [port_slacks $inputs $outputs] {
   lassign $key port check edge
@@ -183,43 +182,36 @@ dict for {key model} [port_slacks $inputs $outputs] {
   lassign [dict get $flat $key] reference derated
   if {$reference eq "none" || $model eq "none"} {
     if {$reference ne $model} {
-      puts [format "FAIL liberty %s: %s %s %s: the model has %s path, the flat timing %s" $corner $port $check $edge \
-        [expr {$model eq "none" ? "no" : "a"}] [expr {$reference eq "none" ? "none" : "one"}]]
+      puts [format "FAIL liberty %s %s: %s %s %s: the model has %s path, the flat timing %s" $mode $corner $port $check \
+        $edge [expr {$model eq "none" ? "no" : "a"}] [expr {$reference eq "none" ? "none" : "one"}]]
       incr compared
       incr failed
     }
     continue
   }
-  # The model holds one clock-to-output arc, the late one, so the early arrival is only reported.
-  if {$check eq "early"} {
-    lappend early_gap [expr {$model - $reference}]
-    continue
-  }
   lappend derate_gap [expr {$model - $derated}]
   incr compared
+  set analysis [expr {$check in {setup late} ? "late" : "early"}]
   set difference [expr {$model - $reference}]
-  if {abs($difference) > abs($worst)} {
-    set worst $difference
-    set worst_at "$port $check $edge"
+  if {abs($difference) > abs([dict get $worst $analysis])} {
+    dict set worst $analysis $difference
+    dict set worst_at $analysis "$port $check $edge"
   }
   if {abs($difference) > $tolerance} {
-    puts [format "FAIL liberty %s: %s %s %s: slack %.1f ps with the model, %.1f ps flat" $corner $port $check $edge \
-      $model $reference]
+    puts [format "FAIL liberty %s %s: %s %s %s: slack %.1f ps with the model, %.1f ps flat" $mode $corner $port $check \
+      $edge $model $reference]
     incr failed
   }
 }
 if {$compared == 0} {
   fail "nothing was compared"
 }
-if {[llength $early_gap]} {
-  puts [format "liberty %s: the model's clock-to-output lies %.1f to %.1f ps above the flat early arrival" \
-    $corner [tcl::mathfunc::min {*}$early_gap] [tcl::mathfunc::max {*}$early_gap]]
-}
 if {[llength $derate_gap]} {
-  puts [format "liberty %s: with the derates, the flat slack lies %.1f to %.1f ps below the model's" \
-    $corner [tcl::mathfunc::min {*}$derate_gap] [tcl::mathfunc::max {*}$derate_gap]]
+  puts [format "liberty %s %s: with the derates, the flat slack lies %.1f to %.1f ps below the model's" \
+    $mode $corner [tcl::mathfunc::min {*}$derate_gap] [tcl::mathfunc::max {*}$derate_gap]]
 }
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
-puts [format "%s liberty %s: %d of %d arcs within %.1f ps of the flat timing without derates, largest difference %.1f ps (%s)" \
-  $verdict $corner [expr {$compared - $failed}] $compared $tolerance $worst $worst_at]
+puts [format "%s liberty %s %s: %d of %d arcs within %.1f ps of the flat timing without derates, largest difference %.1f ps late (%s) and %.1f ps early (%s)" \
+  $verdict $mode $corner [expr {$compared - $failed}] $compared $tolerance [dict get $worst late] [dict get $worst_at late] \
+  [dict get $worst early] [dict get $worst_at early]]
 exit [expr {$failed ? 1 : 0}]

@@ -1,11 +1,6 @@
-# a copy of a timing model with cmd_valid's rising setup and bar_ready's rising hold each 25 ps
-# longer
-lassign $argv source target
-set file [open $source]
-set text [read $file]
-close $file
+lassign $argv late_source early_source late_target early_target
 
-# the first values after each marker in turn, from the pin's group on
+# the first values after each marker in turn, from the pin's group on, 25 ps longer
 proc move_values {text pin markers} {
   set at [string first "pin(\"$pin\")" $text]
   foreach marker [concat $markers {{values("}}] {
@@ -24,8 +19,23 @@ proc move_values {text pin markers} {
   return [string replace $text $open $close [join $moved ","]]
 }
 
-set text [move_values $text cmd_valid {{timing_type : setup_rising;} rise_constraint}]
-set text [move_values $text bar_ready {{timing_type : hold_rising;} rise_constraint}]
-set file [open $target w]
-puts -nonewline $file $text
-close $file
+proc copy_moved {source target moves} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  foreach {pin markers} $moves {
+    set text [move_values $text $pin $markers]
+  }
+  set file [open $target w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# setup in the late model, hold and early clock-to-output in the early one
+copy_moved $late_source $late_target {
+  cmd_valid {{timing_type : setup_rising;} rise_constraint}
+}
+copy_moved $early_source $early_target {
+  bar_ready {{timing_type : hold_rising;} rise_constraint}
+  cmd_credit {{timing_type : rising_edge;} cell_rise}
+}
