@@ -366,17 +366,31 @@ foreach net [dict values $scan_nets] {
 unset_path_exceptions -from [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# Enables within 15 ps of the margin follow those that miss on the same net, since the net gets
+# faster as loads leave it.
 set scan_hold_margin 10.0
+set scan_hold_follow 15.0
 set delay_cells 0
 for {set pass 1} {1} {incr pass} {
-  set misses {}
+  set near {}
+  set missed {}
   set slacks {}
   foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $scan_hold_margin] {
+      -endpoint_path_count 1 -slack_max [expr {$scan_hold_margin + $scan_hold_follow}]] {
     set pin [get_property $path endpoint]
     set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend misses [$net getName] $pin
-    dict set slacks $pin [get_property $path slack]
+    set slack [get_property $path slack]
+    dict lappend near [$net getName] $pin
+    dict set slacks $pin $slack
+    if {$slack < $scan_hold_margin} {
+      dict set missed [$net getName] 1
+    }
+  }
+  set misses {}
+  dict for {name pins} $near {
+    if {[dict exists $missed $name]} {
+      dict set misses $name $pins
+    }
   }
   if {![dict size $misses]} break
   set enables [llength [concat {*}[dict values $misses]]]
@@ -396,12 +410,13 @@ for {set pass 1} {1} {incr pass} {
     }
     set count [llength $pins]
     set cell [expr {$scan_hold_margin - $worst > 20.0 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+    # a net must not share its name with an instance, or SPEF node names become ambiguous
     insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
       -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
-      -buffer_name scan_enable_hold -net_name scan_enable_hold
+      -buffer_name scan_enable_delay -net_name scan_enable_delayed
     incr delay_cells
   }
-  utl::info FLW 113 "scan enable hold, pass $pass: $enables enables on [dict size $misses] nets below $scan_hold_margin ps"
+  utl::info FLW 113 "scan enable hold, pass $pass: $enables enables on [dict size $misses] nets with one below $scan_hold_margin ps"
 }
 utl::info FLW 114 "$delay_cells delay cells on the scan enable tree"
 report_corners "after the repair, on the routed parasitics"
