@@ -69,10 +69,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 32 chains after the floorplan"
 
+# In the shift mode scan_en is timed, not held, so the capture path from rst_n to the synchronizer
+# is searched there too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "rst_n comes from the SM asynchronously and passes a two-flop synchronizer"
 
 # power over the workload's steady state, which the bench reports as it runs
