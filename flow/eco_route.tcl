@@ -362,7 +362,8 @@ foreach net [dict values $scan_nets] {
 # pins one buffer from the port whose flops are clocked late saw it up to 42 ps too early at SS
 # and 24 ps at FF (scan-en-1). The repair above leaves the tree alone, so on each leaf net the
 # enables that miss get a delay cell in front of them, in passes until none misses. An HB1xp67
-# adds about 18 ps at FF into one load and an HB4xp67 about 35.
+# adds about 18 ps at FF into one load and an HB4xp67 about 35, but neither can drive a group
+# (0.49 ns of slew at SS into 23 enables in signoff-8).
 unset_path_exceptions -from [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
@@ -370,6 +371,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 # faster as loads leave it.
 set scan_hold_margin 10.0
 set scan_hold_follow 15.0
+set dbu [$block getDbUnitsPerMicron]
 set delay_cells 0
 for {set pass 1} {1} {incr pass} {
   set near {}
@@ -399,22 +401,40 @@ for {set pass 1} {1} {incr pass} {
     break
   }
   dict for {name pins} $misses {
-    set worst $scan_hold_margin
-    set sx 0.0
-    set sy 0.0
+    set loads {}
     foreach pin $pins {
-      set worst [expr {min($worst, [dict get $slacks $pin])}]
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      set sx [expr {$sx + double($x) / [$block getDbUnitsPerMicron]}]
-      set sy [expr {$sy + double($y) / [$block getDbUnitsPerMicron]}]
+      lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $slacks $pin]]
     }
-    set count [llength $pins]
-    set cell [expr {$scan_hold_margin - $worst > 20.0 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
-    # a net must not share its name with an instance, or SPEF node names become ambiguous
-    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
-      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
-      -buffer_name scan_enable_delay -net_name scan_enable_delayed
-    incr delay_cells
+    # A delay cell drives one load. Each group of enables gets a BUFx4f at its centre, as the
+    # leaves above, and the delay cell goes in front of that buffer.
+    foreach group [load_groups $loads] {
+      set worst $scan_hold_margin
+      set sx 0.0
+      set sy 0.0
+      set group_pins {}
+      foreach load $group {
+        lassign $load pin x y slack
+        lappend group_pins $pin
+        set worst [expr {min($worst, $slack)}]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      # a net must not share its name with an instance, or SPEF node names become ambiguous
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $name] -load_pins $group_pins \
+        -location $location -buffer_name scan_enable_drive -net_name scan_enable_driven
+      set driven [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet]
+      foreach iterm [$driven getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set drive_input [get_pins [[$iterm getInst] getName]/A]
+        }
+      }
+      set cell [expr {$scan_hold_margin - $worst > 20.0 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins [list $drive_input] -location $location \
+        -buffer_name scan_enable_delay -net_name scan_enable_delayed
+      incr delay_cells
+    }
   }
   utl::info FLW 113 "scan enable hold, pass $pass: $enables enables on [dict size $misses] nets with one below $scan_hold_margin ps"
 }
