@@ -305,6 +305,9 @@ Reset and scan
 ``rst_n`` is asynchronous to ``clk``. The SM resets the command sender, shared memory and the L1
 interface with the same signal, and holds it low for at least 8 clock cycles. ``scan_en`` is 0 in
 functional mode. The 32 scan chains run from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz.
+``scan_en`` falls after the last shift edge and rises after the capture edge, so the shift mode times
+it as an input with the scan ports' budget, and the shift models give its setup and hold constraints
+at the block's pin.
 
 Revisions
 ---------
@@ -378,4 +381,4 @@ each port with no delay outside.
      - 450
      - 0
 
-In the shift mode every data port has 2 ns of the 10 ns period at both ends.
+In the shift mode every data port, ``scan_en`` included, has 2 ns of the 10 ns period at both ends.

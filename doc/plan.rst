@@ -207,10 +207,11 @@ Clock gates are ``ICG`` cells whose test enable is ``scan_en``. The ``func`` mod
 at 0 by case analysis. In the ``shift`` mode ``scan_en`` is a timed input with the scan ports' budget
 (0 to 2 ns of the 10 ns period), since it falls after the last shift edge and must reach every ``SE``
 pin and clock gate before the capture edge, and rise again after it. Its tree is checked for setup
-and hold there. The flow keeps the tree out of the 1 ns repair, and the ECO stage gives each group of
-enables that misses hold by less than 10 ps of margin a delay cell (``HB1xp67`` or ``HB4xp67``) in
-front of it. Before that fix, flops beside the ``scan_en`` pin whose clock arrives late missed hold by
-up to 41.5 ps at SS in the base revision and 17.7 ps at FF in the strip (scan-en-1).
+and hold there. The flow keeps the tree out of the 1 ns repair. The ECO stage then times it for hold,
+and on each leaf net where an enable has less than 10 ps of hold slack, that enable and the others
+within 25 ps get one delay cell (``HB1xp67`` or ``HB4xp67``) in front of them. Before that fix, flops
+beside the ``scan_en`` pin whose clock arrives late missed hold by up to 41.5 ps at SS in the base
+revision and 17.7 ps at FF in the strip (scan-en-1, scan-en-s1).
 
 The macros need 50 ps of hold on their inputs at every corner. The inputs of every macro come from
 registers, and about five hold buffers an input are planned at the macro pin edges.

@@ -90,10 +90,12 @@ Debian package `rumur`.
     make place       # floorplan, power grid, scan and placement (VARIANT=base or strip)
     make gds         # clock tree, routing, the final database and GDS
     make eco         # two rounds of repair on the routed database, and their detailed routes
-    make views       # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+    make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
     make -j2 signoff # both revisions built to GDS side by side, then for each the sign-off
                      # command and the project's own checks, and the pin comparison
-    make liberty-check LIBERTY_CHECK_CORNER=SS  # the timing model against the flat timing
+    make liberty-check-all # the late and early timing models of both modes at every corner
+                           # against the flat timing; one of them with
+                           # make liberty-check LIBERTY_CHECK_MODE=shift LIBERTY_CHECK_CORNER=FF
     make model       # the protocol models (not in CI)
 
 `build/` holds every result and may be a link to a cache folder. A stage is redone when the content
