@@ -50,3 +50,19 @@ eco-s3,e06bd65,ECO,15.3,0.0,5.0,,0,11792,54.01,strip; two rounds; 558 clock gate
 signoff-s2,e06bd65,sign-off,15.3,0.0,5.0,0,0,11792,54.01,eco-s3 database; SIGNOFF PASS; own checks and pin comparison pass (skew 52.5 ps at SS; insertion 288.5 ps; clock pin slew 59.9 ps at TT); IR 1.48%
 signoff-7,d32b95c,sign-off,10.7,0.0,2.9,0,0,11873,49.25,clean checkout; make -j2 signoff rebuilt eco-8's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks pass (insertion 320.8 ps; skew 77.3 ps at SS); --release PASS (29)
 signoff-s3,d32b95c,sign-off,15.3,0.0,5.0,0,0,11792,54.01,clean checkout; make -j2 signoff rebuilt eco-s3's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks and pin comparison pass (insertion 288.5 ps; skew 52.5 ps at SS); --release PASS (30)
+scan-en-1,b4d8b81,sign-off,,,-41.5,,,,,eco-8 database with scan_en timed in the shift mode (signoff run --only timing); 11 SE pins miss hold at SS (12 at TT; 11 at FF by up to 24.0 ps); nothing else fails
+scan-en-s1,b4d8b81,sign-off,,,-17.7,,,,,eco-s3 database with scan_en timed in the shift mode (signoff run --only timing); 21 SE pins miss hold at SS by up to 16.3 ps and 27 at FF by up to 17.7 ps
+synth-4,292ade9,synthesis,,,,,,12868,,release 1.0.1 build from an empty build folder; netlist equal to synth-3's
+place-8,292ade9,placement,5.6,0.0,,,,,,base; fixed outline; equal to place-7 apart from the tap cells' names (def_compare)
+cts-13,292ade9,clock tree,-29.9,-42.8,-3.7,,,,,base; 3257 hold buffers; equal to cts-12 apart from the tap cells' names
+grt-5,292ade9,global route,12.9,0.0,4.9,0,,,,base; equal to grt-4 apart from the tap cells' names
+route-6,292ade9,detailed route,,,,0,0,,,base; 0 violations; 558174 um of wire as route-5 but 802885 vias against 803003
+place-s3,292ade9,placement,4.7,0.0,,,,,,strip; fixed outline; same cells places and nets as place-s2 but the pins of 37 scan enable nets in another order
+cts-s3,292ade9,clock tree,-0.7,-0.7,5.2,,,,,strip; 2950 hold buffers; same figures as cts-s2
+grt-s3,292ade9,global route,15.2,0.0,7.9,0,,,,strip; 1327 cells placed or sized otherwise than in grt-s2
+route-s3,292ade9,detailed route,,,,0,0,,,strip; 0 violations; 578403 um of wire
+eco-9,292ade9,ECO,11.6,0.0,2.5,,0,,,base; 8 then 3 scan enable delay cells named as their nets; stopped after the stage since the strip's SPEF was ambiguous
+eco-s4,292ade9,ECO,10.2,0.0,4.2,,0,,,strip; 30 then 14 scan enable delay cells; 14 nets named as a delay cell and STA-1652 on reading its SPEF; stopped before sign-off
+eco-10,d6953a5,ECO,11.6,0.0,2.7,,0,,,base; 6 then 2 scan enable delay cells, one driving up to 23 enables; signed off as signoff-8
+eco-s5,d6953a5,ECO,10.3,0.0,5.1,,0,,,strip; 9 then 2 scan enable delay cells; stopped before sign-off
+signoff-8,4fca932,sign-off,,,,,,,,eco-10 database; stopped after electrical failed on delay cells driving up to 23 enables (0.49 ns slew at SS; 27 fF over 23 fF); slack and crossings passed
