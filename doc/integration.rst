@@ -107,8 +107,9 @@ difference between the early and the late arrival at that output. The arrivals a
 flat database with its parasitics and without derates, as the model writer sees it. The writer
 builds each table as the output driver's delay at each load plus a fixed delay, so the moved table
 keeps its dependence on the load. Apart from these tables and its library name, the early model is
-the late one. On the eco-8 database the tables move 16.6 to 34.9 ps earlier at SS, 12.5 to 24.6 ps at TT
-and 10.3 to 20.1 ps at FF, in both modes.
+the late one. On the eco-11 database the tables move 16.6 to 34.9 ps earlier at SS, 12.5 to 24.5 ps at TT
+and 10.3 to 20.1 ps at FF, in both modes, and on the eco-s6 database 16.0 to 35.8, 12.6 to 25.1 and
+10.5 to 20.3 ps.
 
 The top reads both models of a corner into that corner, the late one for setup checks and late
 arrivals and the early one for hold checks and early arrivals. For the functional mode at SS:
@@ -125,7 +126,7 @@ The functional models have no arcs of ``scan_en``, which the functional constrai
 shift models are written from the shift constraints with the 10 ns clock, in which ``scan_en`` is a
 timed input, so they add its setup and hold constraints and are otherwise the functional models.
 ``scan_en`` reaches the ``SE`` pin of every scan flop through a buffer tree, so its setup
-constraint is large, 2,108 ps at SS on the eco-8 database. ``rst_n`` has a setup arc from its
+constraint is large, 2,083 ps at SS on the eco-11 database. ``rst_n`` has a setup arc from its
 maximum delay, which ignores the clock latency, and the check below leaves it out.
 
 ``write_timing_model`` ignores the derates of the constraints, so the models hold the corner's timing
@@ -157,15 +158,14 @@ the models'.
 constraint of ``cmd_valid`` in the late copy, and the hold constraint of ``bar_ready`` and the
 rising early clock-to-output of ``cmd_credit`` in the early copy, each by 25 ps. Each arc is moved in
 the model that the top reads it from. The check must refuse those three arcs and no other. On the
-eco-8 database in the functional mode at SS it gave::
+eco-s6 database in the functional mode at SS it gave::
 
-   FAIL liberty func SS: bar_ready hold rise: slack -145.1 ps with the model, -120.1 ps flat
-   FAIL liberty func SS: cmd_valid setup rise: slack 1077.5 ps with the model, 1102.5 ps flat
-   FAIL liberty func SS: cmd_credit early rise: slack 371.5 ps with the model, 346.8 ps flat
+   FAIL liberty func SS: bar_ready hold rise: slack -134.6 ps with the model, -109.6 ps flat
+   FAIL liberty func SS: cmd_valid setup rise: slack 1044.4 ps with the model, 1069.4 ps flat
+   FAIL liberty func SS: cmd_credit early rise: slack 410.5 ps with the model, 385.8 ps flat
    the Liberty check refused the moved arcs
 
-It refused the same three arcs, and no other, on the eco-s3 database at SS and on the eco-8
-database in the shift mode at SS.
+It refused the same three arcs, and no other, on the eco-11 database.
 
 In the tables below, the late difference is the largest of the setup and late clock-to-output
 arcs, which the top takes from the late model, and the early difference the largest of the hold
@@ -173,7 +173,7 @@ and early clock-to-output arcs, taken from the early model. A positive differenc
 above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
 fewer.
 
-.. list-table:: Liberty check of the base revision, eco-8 database with the signoff-6 parasitics
+.. list-table:: Liberty check of the base revision, eco-11 database with the signoff-9 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -210,24 +210,24 @@ fewer.
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 15.8 to 124.7
+     - 16.2 to 123.4
      - pass
    * - shift
      - TT
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 12.5 to 105.1
+     - 12.9 to 104.1
      - pass
    * - shift
      - FF
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 10.7 to 95.0
+     - 10.9 to 94.2
      - pass
 
-.. list-table:: Liberty check of the strip revision, eco-s3 database with the signoff-s2 parasitics
+.. list-table:: Liberty check of the strip revision, eco-s6 database with the signoff-s4 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -241,44 +241,44 @@ fewer.
    * - func
      - SS
      - 228
-     - 0.4 (``smem_wr_be[0]``)
-     - -0.4 (``l1_rsp_ready``)
-     - 15.1 to 30.5
+     - 0.4 (``smem_wr_be[63]``)
+     - -0.4 (``smem_wr_be[63]``)
+     - 15.3 to 30.1
      - pass
    * - func
      - TT
      - 228
-     - 0.4 (``smem_wr_be[0]``)
-     - -0.4 (``l1_rsp_ready``)
-     - 11.9 to 22.7
+     - 0.4 (``smem_wr_be[63]``)
+     - -0.4 (``smem_wr_be[63]``)
+     - 12.1 to 22.4
      - pass
    * - func
      - FF
      - 228
-     - 0.4 (``smem_wr_be[0]``)
-     - -0.4 (``l1_req_tag[4]``)
-     - 10.3 to 18.4
+     - 0.4 (``smem_wr_be[63]``)
+     - -0.4 (``smem_wr_be[63]``)
+     - 10.4 to 18.3
      - pass
    * - shift
      - SS
      - 232
-     - 0.4 (``smem_wr_be[0]``)
-     - -0.4 (``l1_rsp_ready``)
-     - 15.1 to 114.3
+     - 0.4 (``smem_wr_be[63]``)
+     - -0.4 (``smem_wr_be[63]``)
+     - 15.3 to 114.3
      - pass
    * - shift
      - TT
      - 232
-     - 0.4 (``smem_wr_be[0]``)
-     - -0.4 (``l1_rsp_ready``)
-     - 11.9 to 95.9
+     - 0.4 (``smem_wr_be[63]``)
+     - -0.4 (``smem_wr_be[63]``)
+     - 12.1 to 96.2
      - pass
    * - shift
      - FF
      - 232
-     - 0.4 (``smem_wr_be[0]``)
-     - -0.4 (``l1_req_tag[4]``)
-     - 10.3 to 86.6
+     - 0.4 (``smem_wr_be[63]``)
+     - -0.4 (``smem_wr_be[63]``)
+     - 10.4 to 86.8
      - pass
 
 In the shift mode the derated gap above 30.5 ps is that of the setup of ``scan_en``, whose long
@@ -334,11 +334,11 @@ revision's final database, and ``make pin-compare`` holds every pin to the base 
      - 215.312 um
      - 215.312 um
    * - insertion delay at SS, TT and FF (own clock check, sign-off parasitics)
-     - 320.8, 256.7 and 223.1 ps (signoff-6)
-     - 288.5, 232.9 and 207.2 ps (signoff-s2)
+     - 320.8, 256.7 and 223.1 ps (signoff-9)
+     - 294.0, 234.0 and 209.1 ps (signoff-s4)
    * - skew at SS, TT and FF, register files' clock pins included
-     - 77.3, 65.9 and 59.4 ps
-     - 52.5, 46.5 and 46.2 ps
+     - 77.2, 65.9 and 59.4 ps
+     - 55.4, 41.7 and 42.9 ps
    * - static IR drop on the worse rail, share of the 2% limit
      - 1.25% (8.7 mV), 62%
      - 1.48% (10.3 mV), 74%

@@ -66,3 +66,7 @@ eco-s4,292ade9,ECO,10.2,0.0,4.2,,0,,,strip; 30 then 14 scan enable delay cells; 
 eco-10,d6953a5,ECO,11.6,0.0,2.7,,0,,,base; 6 then 2 scan enable delay cells, one driving up to 23 enables; signed off as signoff-8
 eco-s5,d6953a5,ECO,10.3,0.0,5.1,,0,,,strip; 9 then 2 scan enable delay cells; stopped before sign-off
 signoff-8,4fca932,sign-off,,,,,,,,eco-10 database; stopped after electrical failed on delay cells driving up to 23 enables (0.49 ns slew at SS; 27 fF over 23 fF); slack and crossings passed
+eco-11,ef3a7a8,ECO,11.6,0.0,2.5,,0,11874,49.25,base; two rounds; 434 and 19 clock gates upsized; 21 and 7 hold buffers; 8 scan enable delay cells each behind a BUFx4f for its enables; 1317 and 90 nets routed again
+eco-s6,ef3a7a8,ECO,10.3,0.0,5.1,,0,11801,54.04,strip; two rounds; 531 and 21 clock gates upsized and one copied; 11 and 6 hold buffers; 16 scan enable delay cells each behind a BUFx4f; 1392 and 91 nets routed again
+signoff-9,ef3a7a8,sign-off,11.6,0.0,2.5,0,0,11874,49.25,eco-11 database; SIGNOFF PASS with --record (28); own checks pass (insertion 320.8 ps; skew 77.2 ps at SS; clock pin slew 58.1 ps); shift-mode hold +2.5 ps with scan_en timed (closest SE +9.3 ps); IR 1.25%; --release PASS (29); Liberty check 12 of 12 within 0.5 ps
+signoff-s4,ef3a7a8,sign-off,10.3,0.0,5.5,0,0,11801,54.04,eco-s6 database; SIGNOFF PASS with --record (29 with frozen); own checks and pin comparison pass (insertion 294.0 ps; skew 55.4 ps at SS; clock pin slew 59.7 ps); closest SE hold +13.9 ps; IR 1.48%; --release PASS (30); Liberty check 12 of 12 within 0.4 ps

@@ -4,34 +4,34 @@ gcu-base,bench_gather4_cycles,8
 gcu-base,bench_rate_after_stall,1
 gcu-base,bench_workload_from_ns,125
 gcu-base,bench_workload_to_ns,509
-gcu-base,cell_area_um2,11873.1
+gcu-base,cell_area_um2,11873.7
 gcu-base,core_area_um2,31057.4
 gcu-base,die_area_um2,31839
 gcu-base,excepted_endpoints,4
-gcu-base,exceptions,6
-gcu-base,hold_slack_ns,0.002945
+gcu-base,exceptions,5
+gcu-base,hold_slack_ns,0.002522
 gcu-base,max_delays_ns,1
 gcu-base,period_ns,1
-gcu-base,power_mw,130.751
-gcu-base,setup_slack_ns,0.010666
+gcu-base,power_mw,130.754
+gcu-base,setup_slack_ns,0.011614
 gcu-base,synth_cells,68610
-gcu-base,timed_endpoints,72510
-gcu-base,wire_length_um,559455
+gcu-base,timed_endpoints,90481
+gcu-base,wire_length_um,559369
 gcu-strip,bench_cycles,584
 gcu-strip,bench_gather4_cycles,8
 gcu-strip,bench_rate_after_stall,1
 gcu-strip,bench_workload_from_ns,125
 gcu-strip,bench_workload_to_ns,509
-gcu-strip,cell_area_um2,11792.4
+gcu-strip,cell_area_um2,11801.3
 gcu-strip,core_area_um2,28156.6
 gcu-strip,die_area_um2,28909.2
 gcu-strip,excepted_endpoints,4
-gcu-strip,exceptions,6
-gcu-strip,hold_slack_ns,0.005019
+gcu-strip,exceptions,5
+gcu-strip,hold_slack_ns,0.005516
 gcu-strip,max_delays_ns,1
 gcu-strip,period_ns,1
-gcu-strip,power_mw,129.771
-gcu-strip,setup_slack_ns,0.015316
+gcu-strip,power_mw,129.789
+gcu-strip,setup_slack_ns,0.010282
 gcu-strip,synth_cells,68610
-gcu-strip,timed_endpoints,72512
-gcu-strip,wire_length_um,578836
+gcu-strip,timed_endpoints,90484
+gcu-strip,wire_length_um,579449
