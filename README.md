@@ -53,8 +53,8 @@ range of 8 to 32 that comes nearest the planned size (71,487 cells at 16). The d
 
 Release 1.0.1 gives the SM top an early timing model beside each late one and models of the shift
 mode at every corner, times `scan_en` in the shift mode with the hold fix that this needed in the
-ECO stage, and fixes each revision's outline as figures in the floorplan. Its flow is that of
-commit ef3a7a8. Both revisions were rebuilt from an empty build folder with `make -j2 signoff`,
+ECO stage, and fixes each revision's outline as figures in the floorplan. Release 1.0.1 is commit
+de42c14, and its flow is that of commit ef3a7a8. Both revisions were rebuilt from an empty build folder with `make -j2 signoff`,
 run again three times in that folder while the ECO stage's new step and the sign-off
 configuration were corrected (every stage before the ECO stage stayed up to date), and signed off
 as signoff-9 (base, eco-11) and signoff-s4 (strip, eco-s6), with every own check, the pin
