@@ -30,7 +30,7 @@ ci: bench check-floorplan check-floorplan-bad early
 # With `make -j2 signoff` the revisions are built to GDS side by side (the stages share the
 # synthesis under a lock); the commands and checks then run one revision after the other. A build
 # that fails here is tried again, and reported, by its revision's sign-off.
-OWN_CHECKS = scan-flush reset-xcheck clock-check utilization-check slvt-check
+OWN_CHECKS = scan-flush reset-xcheck clock-check utilization-check slvt-check pin-release-compare
 SIGNOFF_VARIANTS = $(if $(filter command line,$(origin VARIANT)),$(VARIANT),base strip)
 signoff: $(addprefix signoff-build-,$(SIGNOFF_VARIANTS))
 	status=0; \

@@ -38,7 +38,7 @@ make_bad = $(CHECK_ENV) SOURCE_DB=$(abspath $(2)) BAD_DB=$(3) \
   $(CHECK_OPENROAD) $(GCU_ROOT)/tests/cases/$(1) > $(3:.odb=.log) 2>&1 || { echo "$(1) failed, see $(3:.odb=.log)"; exit 1; }
 
 .PHONY: clock-check clock-check-bad utilization-check utilization-check-bad slvt-check slvt-check-bad \
-  pin-compare pin-compare-bad
+  pin-compare pin-compare-bad pin-release-compare pin-release-compare-bad
 
 clock-check: $(CHECK_SCRIPTS)/clock_check.tcl
 	@mkdir -p $(CHECK_DIR)
@@ -104,3 +104,25 @@ pin-compare-bad: $(CHECK_SCRIPTS)/pin_compare.tcl $(GCU_ROOT)/tests/cases/pins_m
 	    ! grep -q "^pins: the east pins are not in the base revision's order" $(CHECKS_DIR)/pins_moved_check.log; then \
 	  echo "the pin comparison did not find both changes"; exit 1; fi
 	@echo "the pin comparison refused the moved pins"
+
+# every signal pin and the die area against the committed list of release 1.0
+PIN_RELEASE = 1.0
+PIN_RELEASE_LIST = $(GCU_ROOT)/signoff/pins-$(PIN_RELEASE)-$(VARIANT).txt
+
+pin-release-compare: $(CHECK_SCRIPTS)/pin_list.tcl $(PIN_RELEASE_LIST)
+	@mkdir -p $(CHECK_DIR)
+	@$(call session,$(CHECK_DIR)/pin_release.log,$(CHECK_ENV) PIN_DB=$(abspath $(DB)) PIN_LIST=$(CHECK_DIR)/pins.txt \
+	  PIN_RELEASE=$(PIN_RELEASE) PIN_REFERENCE=$(PIN_RELEASE_LIST) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/pin_list.tcl); \
+	exit $$status
+
+# smem_wr_valid one track north must fail, as the only difference
+pin-release-compare-bad: $(CHECK_SCRIPTS)/pin_list.tcl $(PIN_RELEASE_LIST) $(GCU_ROOT)/tests/cases/pin_moved_one.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call make_bad,pin_moved_one.tcl,$(DB),$(CHECK_DIR)/pin_moved_one.odb)
+	@$(call session,$(CHECK_DIR)/pin_moved_one_check.log,$(CHECK_ENV) PIN_DB=$(CHECK_DIR)/pin_moved_one.odb \
+	  PIN_LIST=$(CHECK_DIR)/pin_moved_one.txt PIN_RELEASE=$(PIN_RELEASE) PIN_REFERENCE=$(PIN_RELEASE_LIST) \
+	  $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/pin_list.tcl); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL pins-$(PIN_RELEASE): smem_wr_valid moved by 0 " $(CHECK_DIR)/pin_moved_one_check.log || \
+	    ! grep -q "^FAIL pins-$(PIN_RELEASE): 1 of [0-9]* pins differ" $(CHECK_DIR)/pin_moved_one_check.log; then \
+	  echo "the release pin comparison did not find the moved pin alone"; exit 1; fi
+	@echo "the release pin comparison refused the moved pin"
