@@ -383,7 +383,8 @@ module gcu #(
     .cost_value(cost_value),
     .pass_done(pass_done),
     .pass_tag(pass_tag),
-    .pass_both(pass_both)
+    .pass_both(pass_both),
+    .scan_en(scan_en)
   );
 
   // L1 requests

@@ -73,8 +73,11 @@ module gcu_addr_gen (
 
   assign scale_slot = index_slot;
 
+  // Each stage's registers load only a valid row: on the workload the stages advanced in every
+  // cycle without a stall while their rows were valid in 43% of them (runs/power-1.rst). A stage
+  // whose row is not valid is never read, since the segment register takes its valid bit along.
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance & index_valid) begin
       index_0 <= index_value;
       slot_0 <= index_slot;
       first_0 <= index_first;
@@ -139,7 +142,7 @@ module gcu_addr_gen (
   reg [2:0] xor_1;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance & row_valid_0) begin
       for (int row = 0; row < 4; row = row + 1)
         rows_1[row] <= level_e[row];
       slot_1 <= slot_0;
@@ -171,7 +174,7 @@ module gcu_addr_gen (
   reg [2:0] xor_2;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance & row_valid_1) begin
       sum_2 <= sum_h;
       carry_2 <= carry_h;
       slot_2 <= slot_1;
@@ -207,7 +210,7 @@ module gcu_addr_gen (
   reg [11:0] valid_end_3;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance & row_valid_2) begin
       line_3 <= source[43:3];
       slot_3 <= slot_2;
       oob_3 <= oob_2;

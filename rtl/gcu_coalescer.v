@@ -158,8 +158,10 @@ module gcu_coalescer #(
   // next. It may swap places with the segment behind it, which is harmless.
   wire retry = head_valid & !stall & any_held;
 
+  // The head loads only a segment that becomes valid: loaded at every advance, it was clocked in
+  // every cycle and held in most (runs/power-1.rst). An empty head is never read.
   always @(posedge clk) begin
-    if (advance)
+    if (advance & (retry_valid | queued != 2'd0))
       head_word <= retry_valid ? retry_word : prepared;
     if (retry)
       retry_word <= head_word;

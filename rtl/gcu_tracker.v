@@ -34,7 +34,9 @@ module gcu_tracker (
 
   input pass_done,
   input [7:0] pass_tag,
-  input pass_both
+  input pass_both,
+
+  input scan_en
 );
 
   // records, banked by tag bit 0
@@ -131,32 +133,73 @@ module gcu_tracker (
 
   // per-tag tables, where a link that points to its own tag ends the list
   reg [7:0] link [0:1][0:255];
-  reg [2:0] cost [0:1][0:255];
+  reg [255:0][2:0] cost0;
+  reg [255:0][2:0] cost1;
   reg [255:0] done;
 
   wire release_tag = pass_done & (!pass_both | done[pass_tag]);
 
-  always @(posedge clk) begin
-    if (reset) begin
-      free <= {256{1'b1}};
-      queued <= 3'd0;
-      done <= 256'd0;
-    end else begin
-      if (pick)
-        free[pick_tag] <= 1'b0;
-      if (release_tag)
-        free[pass_tag] <= 1'b1;
-      queued <= queued_after_take + {2'd0, pick};
-      if (pass_done)
-        done[pass_tag] <= !release_tag;
+  // The free, done and cost tables are clocked in groups of 16 tags, each through a gate that
+  // opens only in a cycle that can write the group (and in reset). Their bits are written one tag
+  // at a time, below the eight flops for which synthesis adds a gate, and clocked in every cycle
+  // they changed at under 0.4% of their edges on the workload (runs/power-1.rst).
+  wire [15:0] state_clock;
+  wire [15:0] cost_clock;
+
+  for (genvar g = 0; g < 16; g = g + 1) begin : tag_group
+    wire state_write = reset | pick & pick_group == g[3:0] | pass_done & pass_tag[7:4] == g[3:0];
+    wire cost_write = update_valid & update_owner[7:4] == g[3:0];
+
+    gcu_icg u_gate_state (
+      .clk(clk),
+      .enable(state_write),
+      .test_enable(scan_en),
+      .gated_clk(state_clock[g])
+    );
+
+    gcu_icg u_gate_cost (
+      .clk(clk),
+      .enable(cost_write),
+      .test_enable(scan_en),
+      .gated_clk(cost_clock[g])
+    );
+
+    always @(posedge state_clock[g]) begin
+      for (int b = 0; b < 16; b = b + 1) begin
+        if (reset) begin
+          free[16 * g + b] <= 1'b1;
+          done[16 * g + b] <= 1'b0;
+        end else begin
+          if (pick & pick_tag == 16 * g + b)
+            free[16 * g + b] <= 1'b0;
+          if (release_tag & pass_tag == 16 * g + b)
+            free[16 * g + b] <= 1'b1;
+          if (pass_done & pass_tag == 16 * g + b)
+            done[16 * g + b] <= !release_tag;
+        end
+      end
     end
+
+    always @(posedge cost_clock[g]) begin
+      for (int b = 0; b < 16; b = b + 1) begin
+        if (update_valid & update_owner == 16 * g + b) begin
+          cost0[16 * g + b] <= update_cost0;
+          cost1[16 * g + b] <= update_cost1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      queued <= 3'd0;
+    else
+      queued <= queued_after_take + {2'd0, pick};
   end
 
   // a new tag's rows and the tails it is appended to all take the new tag
   always @(posedge clk) begin
     if (update_valid) begin
-      cost[0][update_owner] <= update_cost0;
-      cost[1][update_owner] <= update_cost1;
       link[0][update_tag] <= update_tag;
       link[1][update_tag] <= update_tag;
       if (update_append[0])
@@ -177,6 +220,6 @@ module gcu_tracker (
 
   wire cost_forward = update_valid & update_owner == cost_tag;
 
-  assign cost_value = cost_forward ? (cost_half ? update_cost1 : update_cost0) : cost[cost_half][cost_tag];
+  assign cost_value = cost_forward ? (cost_half ? update_cost1 : update_cost0) : (cost_half ? cost1[cost_tag] : cost0[cost_tag]);
 
 endmodule
