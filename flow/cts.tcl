@@ -206,11 +206,15 @@ detailed_placement
 # tree below the root
 # Only the root net is built. The clock gates are sinks of it like the registers, and their
 # leaf nets need no buffers. Leaves of 32 sinks within 30 um, and buffers no closer than 100 um
-# on the branches, gave the fewest levels.
+# on the branches, gave the fewest levels. The tree builder's dummy loads are left out: in
+# release 1.0 they were 128 cells that toggled in every cycle and drove nothing, 1.33 mW with
+# their input pins (runs/power-1.rst). Without them the leaves came closer together, and the leaf
+# balance below added 417 delay buffers where it had added 813 (cts-e3).
 clock_tree_synthesis -clk_nets [$root_net getName] \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -distance_between_buffers 100 -sink_clustering_enable -sink_clustering_size 32 \
-  -sink_clustering_max_diameter 30 -apply_ndr none -repair_clock_nets -no_insertion_delay
+  -sink_clustering_max_diameter 30 -apply_ndr none -repair_clock_nets -no_insertion_delay \
+  -dont_use_dummy_load
 
 # ungated leaves: nets reached from clk through clock buffers alone that clock flops
 set leaves {}
