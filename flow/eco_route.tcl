@@ -87,16 +87,13 @@ if {[$clock_port_net getNonDefaultRule] ne "NULL"} {
 remove_fillers
 
 # Clock gates whose registers lie far apart drive them with a slow edge, since the tree
-# stage sized each gate by its register count alone. The limit is 60 ps at TT, and signoff-2 read
-# up to 87.6 ps there at the registers of ICGx2 gates whose 8 registers spread over 20 by 39 um.
-# A gate whose worst clock pin sees more than 60 ps at SS, the slower corner that this session
-# loads, takes the next size up until it meets 60 ps or is the strongest. Each step also makes
-# its registers' clock earlier: in eco-5, where every such gate became ICGx5 at once, the earliest
-# register arrived 5 ps sooner at SS and the skew rose from 77.5 to 82.8 ps against 80. In eco-6,
-# one step at a time, u_coalescer.head_word[81] behind a gate taken from ICGx3 to ICGx4 still
-# arrived 3.6 ps sooner, for 81.3 ps. So no step may bring a gate's earliest register more than
-# 78 ps before the latest register clock of the block at SS; a gate held back by that keeps the
-# size before the step.
+# stage sized each gate by its register count alone. The limit is 60 ps at TT and the design's
+# own margin 58 ps; signoff-2 read up to 87.6 ps there at the registers of ICGx2 gates whose 8
+# registers spread over 20 by 39 um. A gate whose worst clock pin sees more than 60 ps at SS, the
+# slower corner that this session loads, takes the next size up until it meets 60 ps or is the
+# strongest. No gate is held below that size: each step makes its registers' clock earlier (in
+# eco-6 a gate taken from ICGx3 to ICGx4 brought its earliest register 3.6 ps sooner), and the
+# skew that this adds is taken back below by a delay in front of the gate.
 proc gate_clock_pins {inst} {
   set pins {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -113,65 +110,32 @@ proc gate_clock_slew {inst} {
   }
   return $worst
 }
-proc gate_earliest_clock {inst} {
-  set earliest 1e9
-  foreach pin [gate_clock_pins $inst] {
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-  }
-  return $earliest
-}
-set latest_clock 0.0
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival > $latest_clock} {
-    set latest_clock $arrival
-  }
-}
-set earliest_allowed [expr {$latest_clock - 78.0}]
-utl::info FLW 78 [format "latest register clock %.1f ps at SS, so no gated register before %.1f ps" \
-  $latest_clock $earliest_allowed]
 set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set upsized 0
-set held 0
 foreach inst [$block getInsts] {
   set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
   if {$size < 0 || [gate_clock_slew $inst] <= 60.0} continue
-  set first $size
   while {$size < [llength $gate_sizes] - 1} {
     incr size
     $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
-    if {[gate_earliest_clock $inst] < $earliest_allowed} {
-      incr size -1
-      $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
-      incr held
-      break
-    }
     if {[gate_clock_slew $inst] <= 60.0} break
   }
-  if {$size > $first} {
-    incr upsized
-  }
+  incr upsized
 }
-utl::info FLW 77 "$held clock gates held back from a larger size by the skew"
 utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
 
 # A gate at the strongest size can still be too slow where its registers spread wide: in the
 # strip's eco-s2, u_stage_buf.even_entry[5][6] read 60.06 ps at TT behind an ICGx5 whose 13
 # registers spread over 25 by 33 um. The release runs read the clock pins' slew 1.23 times as high
-# at SS as at TT, so a strongest gate is copied when its worst register reads over 71 ps at SS
-# (58 ps at TT). The copy takes the half of the registers farther from the gate, along the wider
-# side of their spread, and stands at their centre. Its registers' clock comes earlier, so a gate
-# whose earliest register lies within 10 ps of the skew floor is left alone.
+# at SS as at TT, so a strongest gate is copied when its worst register reads over 68 ps at SS
+# (55 ps at TT, under the 58 ps margin). The copy takes the half of the registers farther from the
+# gate, along the wider side of their spread, and stands at their centre.
 set strongest [lindex $gate_sizes end]
 set copied 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $strongest} continue
   set slew [gate_clock_slew $inst]
-  if {$slew <= 71.0} continue
-  if {[gate_earliest_clock $inst] < $earliest_allowed + 10.0} {
-    utl::info FLW 75 "clock gate [$inst getName] over 71 ps is too near the skew floor to be copied"
-    continue
-  }
+  if {$slew <= 68.0} continue
   set gated_net [[$inst findITerm GCLK] getNet]
   set box [$inst getBBox]
   set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -218,6 +182,92 @@ foreach inst [$block getInsts] {
   incr copied
 }
 utl::info FLW 74 "$copied clock gates copied for the slew at their registers"
+
+# Skew. The design's own margin is 76 ps at SS between the latest and the earliest register
+# clock (the limit is 80). Every clock leaf driver, gate or buffer, whose earliest register
+# arrives more than 74 ps before the latest gets delay buffers in front of its clock input, one
+# at a time, while its latest register stays at least 2 ps before the latest of the block.
+proc leaf_driver_pins {inst} {
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+proc pins_arrival_range {pins} {
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+set latest_clock 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $latest_clock} {
+    set latest_clock $arrival
+  }
+}
+set earliest_allowed [expr {$latest_clock - 74.0}]
+utl::info FLW 78 [format "latest register clock %.1f ps at SS, so no register before %.1f ps" \
+  $latest_clock $earliest_allowed]
+# A delay buffer loads the parent net less than the gate it stands for, so its siblings arrive
+# earlier: the drivers are read again in up to four passes.
+set skew_buffers 0
+set skew_drivers 0
+set skew_left 0
+for {set pass 0} {$pass < 4} {incr pass} {
+set pass_buffers $skew_buffers
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICG|BUF|CLKBUF)} $master] || [string match clock_skew_delay* [$inst getName]]} continue
+  set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+  set pins [leaf_driver_pins $inst]
+  if {![llength $pins]} continue
+  lassign [pins_arrival_range $pins] earliest latest
+  if {$earliest >= $earliest_allowed} continue
+  incr skew_drivers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set step 0} {$earliest < $earliest_allowed} {incr step} {
+    if {$step == 6} {
+      utl::warn FLW 81 [format "clock leaf of %s still at %.1f ps after six delay buffers" [$inst getName] $earliest]
+      incr skew_left
+      break
+    }
+    set net [$input getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$net getName]] \
+      -load_pins [list [get_pins "[$inst getName]/[[$input getMTerm] getName]"]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_skew_delay -net_name clock_skew_delayed
+    [$input getNet] setSigType CLOCK
+    incr skew_buffers
+    lassign [pins_arrival_range $pins] earliest after
+    if {$after > $latest_clock - 2.0} {
+      utl::warn FLW 79 [format "clock leaf of %s: %.1f ps to %.1f ps after a delay buffer, past the latest" \
+        [$inst getName] $earliest $after]
+      incr skew_left
+      break
+    }
+  }
+}
+utl::info FLW 82 "skew pass [expr {$pass + 1}]: [expr {$skew_buffers - $pass_buffers}] delay buffers"
+if {$skew_buffers == $pass_buffers} break
+}
+utl::info FLW 80 "$skew_buffers delay buffers in front of $skew_drivers clock leaf drivers for the skew, $skew_left left over"
 
 # Scan enable leaves. The placement repair built the scan enable tree on estimated wires, and
 # once routed, leaves of up to 117 clock gate and flop enables behind one BUFx24 reached 0.346 ns

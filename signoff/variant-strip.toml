@@ -14,3 +14,10 @@ reason = "the barrier pins, clk and rst_n sit on the east edge, which moves in w
 
 # netlist, placement, clock_tree and base_layers are not kept, since repair, placement, the clock
 # tree and routing are redone. outline is not kept, since the strip gives up an east band.
+
+# Release 1.1: the power outside the register files, at the workload's window and TT, at least 20%
+# under release 1.0's 35.13 mW (11.72 clock, 12.60 sequential, 10.82 combinational; signoff-s3).
+[[goal]]
+figure = "power_outside_register_files_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 28.1
