@@ -32,15 +32,19 @@ utl::info FLW 50 "clock pins of [dict size $macro_clock_pins] register files hel
 # Each clock gate drives one leaf cluster and nothing below it adds a level. A gate with more
 # registers than a leaf holds is copied, one copy for each group of at most 24 registers, found
 # by a few rounds of k-means on the register locations, and each copy is placed at its group's
-# centre and sized for its load. The whole tree is SLVT: in LVT it arrived about 50 ps later.
+# centre and sized for its load. The gates are LVT and the rest of the tree SLVT: the whole tree
+# in LVT arrived about 50 ps later, and LVT leaf buffers spread the leaves' arrivals so that the
+# strip needed twice the balance buffers (cts-s5). On the clock tree stage of commit 15ca444,
+# gates in LVT took the clock network from 9.28 to 8.15 mW at TT on the workload, with the latest
+# register clock 2 ps later (cts-vt, estimated parasitics).
 set leaf_size 12
 proc gate_master {sinks} {
   if {$sinks <= 8} {
-    return ICGx2_ASAP7_75t_SL
+    return ICGx2_ASAP7_75t_L
   } elseif {$sinks <= 16} {
-    return ICGx3_ASAP7_75t_SL
+    return ICGx3_ASAP7_75t_L
   }
-  return ICGx4_ASAP7_75t_SL
+  return ICGx4_ASAP7_75t_L
 }
 
 proc cluster_centres {points count} {
@@ -409,9 +413,88 @@ proc split_mixed_leaves {} {
   utl::info FLW 59 "$split clock nets that feed both gates and flops split"
 }
 
-# Leaves that arrive more than $window ahead of the target get delay buffers in front of their
-# driver, one for each $step of the difference. The target is the 99th percentile of the leaf
-# arrivals rather than the latest, so that one slow leaf cannot pull the whole tree late.
+# Leaves that arrive more than $window ahead of the target need delay, one buffer for each $step of
+# the difference. The target is the 99th percentile of the leaf arrivals rather than the latest, so
+# that one slow leaf cannot pull the whole tree late. The delay is put as high in the tree as it
+# serves every leaf below: a clock cell whose leaves all need at least N buffers gets N in front of
+# its clock input, and the cells below it only what their own leaves need beyond that. In release
+# 1.0 every early leaf driver had a chain of its own, 813 buffers and 2.50 mW (runs/power-1.rst).
+proc delay_chain {input count master} {
+  set block [ord::get_db_block]
+  lassign [[$input getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master "clkbuf_balance_[incr ::balance_buffers]"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [$input getNet]
+    set fed [odb::dbNet_create $block "clknet_balance_$::balance_buffers"]
+    $fed setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $fed
+    $input connect $fed
+  }
+}
+
+# clock cells (buffers and gates) below a net, by the net's name
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} continue
+    if {![drives_something $inst]} continue
+    lappend children $inst
+  }
+  return $children
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the fewest buffers that every leaf below a net needs
+proc leaf_need {net} {
+  set name [$net getName]
+  if {[dict exists $::leaf_count $name]} {
+    set need [dict get $::leaf_count $name]
+  } else {
+    set need 1000
+  }
+  foreach child [clock_children $net] {
+    set below [output_net $child]
+    if {$below eq "NULL"} continue
+    set need [expr {min($need, [leaf_need $below])}]
+    dict set ::cell_need [$child getName] [leaf_need_of $below]
+  }
+  dict set ::net_need $name $need
+  return $need
+}
+proc leaf_need_of {net} {
+  return [dict get $::net_need [$net getName]]
+}
+
+proc place_delay {net given master} {
+  foreach child [clock_children $net] {
+    set below [output_net $child]
+    if {$below eq "NULL"} continue
+    set need [leaf_need_of $below]
+    if {$need >= 1000} continue
+    set extra [expr {$need - $given}]
+    if {$extra >= 1} {
+      delay_chain [clock_input $child] $extra $master
+      incr ::balance_chains
+    }
+    place_delay $below [expr {max($given, $need)}] $master
+  }
+}
+
 proc balance_leaves {window step master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -422,32 +505,63 @@ proc balance_leaves {window step master_name} {
   }
   set arrivals [lsort -real -index 1 $arrivals]
   set target [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}] 1]
-  set added 0
+  set ::leaf_count {}
+  set ::net_need {}
+  set ::cell_need {}
+  set ::balance_chains 0
+  set wanted 0
   foreach entry $arrivals {
     lassign $entry net arrival
     set count [expr {min(10, int(($target - $window / 2.0 - $arrival) / $step))}]
-    if {$target - $arrival <= $window || $count < 1} continue
-    set driver [[driver_iterm $net] getInst]
-    set input [clock_input $driver]
-    lassign [$driver getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block $master "clkbuf_balance_[incr ::balance_buffers]"]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set feed [$input getNet]
-      set fed [odb::dbNet_create $block "clknet_balance_$::balance_buffers"]
-      $fed setSigType CLOCK
-      $input disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $fed
-      $input connect $fed
-      incr added
+    if {$target - $arrival <= $window || $count < 1} {
+      set count 0
     }
+    incr wanted $count
+    dict set ::leaf_count [$net getName] $count
   }
-  utl::info FLW 58 [format "leaves from %.1f to %.1f ps, target %.1f ps, %d delay buffers added" \
-    [lindex $arrivals 0 1] [lindex $arrivals end 1] $target $added]
+  set root [port_net clk]
+  leaf_need $root
+  set before $::balance_buffers
+  place_delay $root 0 $master
+  utl::info FLW 58 [format "leaves from %.1f to %.1f ps, target %.1f ps, %d delay buffers added in %d chains (%d one chain a leaf)" \
+    [lindex $arrivals 0 1] [lindex $arrivals end 1] $target [expr {$::balance_buffers - $before}] $::balance_chains $wanted]
 }
 
+# Gates sized by their register count alone can be slow where the registers spread: in the strip's
+# cts-s4, ICGx2 gates with 8 registers reached their registers 100 ps after their clock input, and
+# these late leaves set the balance target, which every other leaf was delayed to. A gate whose
+# worst register sees more than 60 ps of clock slew at SS takes the next size up until it meets
+# that or is the strongest, as in the ECO stage.
+proc gate_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+proc size_gates_for_slew {limit} {
+  estimate_parasitics -placement
+  set sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size < 0} continue
+    set first $size
+    while {$size < [llength $sizes] - 1 && [gate_slew $inst] > $limit} {
+      incr size
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+    }
+    if {$size > $first} {
+      incr upsized
+    }
+  }
+  utl::info FLW 64 "$upsized clock gates upsized for more than $limit ps of clock slew at their registers"
+}
+
+size_gates_for_slew 60.0
 split_mixed_leaves
 balance_leaves 40 20 BUFx4_ASAP7_75t_L
 detailed_placement

@@ -110,7 +110,7 @@ proc gate_clock_slew {inst} {
   }
   return $worst
 }
-set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set upsized 0
 foreach inst [$block getInsts] {
   set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
