@@ -648,10 +648,72 @@ Every flop is a scan flop. The flow swaps the flops for scan flops after the flo
 by placement into 32 chains, balanced within one flop, with no chain ending on the first stage of the
 reset synchronizer. The chains invert, since ``SDFHx1`` has only an inverted output.
 
+Power
+-----
+
+Release 1.1 lowers the power that the implementation controls, at the outline, pins, function and
+timing views of release 1.0. The figure is the sign-off command's power outside the register files
+(its clock, sequential and combinational groups) on the bench's workload window at TT: 36.11 mW in
+the base revision and 35.13 mW in the strip in release 1.0 (signoff-7, signoff-s3). The goal of the
+release is at least 20% less, at most 28.9 mW and 28.1 mW, and each revision's sign-off
+configuration holds it as a goal. runs/power-1.rst breaks the 1.0 figure down and gives the
+reasons for the changes below; runs/power-2.rst gives the runs that judged them and the figures
+before and after.
+
+The changes, with the report each rests on:
+
+#. RTL (commit ``15ca444``). The tracker's ``free``, ``done`` and cost tables (2,048 flops) were
+   clocked in every cycle and changed at under 0.4% of their edges: they are now clocked through
+   one RTL gate for each group of 16 tags, which opens only in a cycle that can write the group or
+   in reset. The address generator's four stages and the coalescer's head register loaded in every
+   cycle without a stall, while their rows were valid in 43% of the window: each now loads only a
+   valid row. The configuration's stride words and swizzle mode take their reset through their
+   enable, so that synthesis gives them a gate. The function is unchanged and the bench passes
+   unchanged (:doc:`verification`, Release 1.1).
+#. Clock tree. The tree builder's dummy loads (128 cells clocked in every cycle that drive
+   nothing) are left out. The clock gates are LVT, the rest of the tree SLVT. Gates are sized up
+   at the tree stage until their registers see at most 60 ps of clock slew at SS, so that no slow
+   gate sets the balance target late. The leaf balance puts each delay as high in the tree as all
+   the leaves below need it, instead of a chain in front of every early leaf.
+#. ECO stage. No gate is held below the size its registers' slew asks for; the skew that an
+   upsized gate adds is taken back by delay buffers in front of early leaf drivers.
+
+Tried and not kept: sharing one balance chain between up to 8 leaf drivers of one parent net
+(more skew and hold repair, cts-e0 to cts-e2), LVT leaf buffers (the strip's leaves spread and
+needed twice the balance buffers, cts-s5), and keeping the dummy loads with LVT leaves (cts-s6).
+
+The clock margins of release 1.0 were thin, so the design keeps its own margins inside the
+specification's limits, and the ECO stage works to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - design margin
+     - release 1.0
+   * - clock pin slew at TT
+     - 60 ps
+     - 58 ps
+     - 57.9 ps base, 59.9 ps strip
+   * - skew at SS (latest less earliest register clock)
+     - 80 ps
+     - 76 ps
+     - 77.3 ps base, 52.5 ps strip
+   * - insertion at every corner
+     - none in the limits
+     - 350 ps
+     - 320.8 ps base, 288.5 ps strip (SS)
+
+A gate is upsized while its worst register reads over 60 ps at SS (about 49 ps at TT), and a gate at
+the strongest size is copied above 68 ps at SS (55 ps at TT). No register may be clocked more than
+74 ps before the latest at SS, 2 ps inside the 76 ps margin.
+
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``b319ed9``, which set ``WINDOW_LINES`` to 8 to bring the design nearest
-its planned size (see Sizing parameter). Since then no report, review case or failing check has called
-for an RTL change. A later RTL change needs a reason from a report, a review or a failing test, and
-the strip revision is built from this netlist.
+The RTL was first frozen as of commit ``b319ed9``, which set ``WINDOW_LINES`` to 8 to bring the design
+nearest its planned size (see Sizing parameter). Release 1.1 changed it for power, for the reasons
+of runs/power-1.rst given above, and the RTL is frozen again as of commit ``15ca444``. A later RTL
+change needs a reason from a report, a review or a failing test, and the strip revision is built
+from this netlist.

@@ -1,72 +1,72 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
-synth-1,33a4e85,synthesis,,,,,,13937,,77338 cells with WINDOW_LINES 16; area includes 3247 um2 of macros
-place-1,33a4e85,placement,2.9,0.0,10.9,,,11945,48.8,ideal clock; resumed past 8 unconstrained scan inputs; scan_en and the tie net unbuffered (18373 slew violations)
-place-2,fa6521a,placement,5.1,0.0,10.9,,,11391,49.3,ideal clock; resumed past 8 unconstrained scan inputs; no slew or load violation
-synth-2,be13e40,synthesis,,,,,,13241,,71218 cells with WINDOW_LINES 16; area includes 3247 um2 of macros
-place-3,be13e40,placement,4.3,0.0,10.9,,,11409,49.2,base; ideal clock; constraint check passed; SLVT 0%; early sign-off PARTIAL with no failure
-place-3-strip,be13e40,placement,2.7,0.0,10.9,,,11410,54.2,strip of the same netlist; west north and south pins equal to the base; early sign-off PARTIAL
-cts-9,dbb3219,clock tree,-28.9,-686.5,6.4,,,,,scratch build; leaves balanced; scan chains ordered by clock leaf; 9853 hold buffers
-grt-1,dbb3219,global route,5.2,0.0,10.0,0,,13649,56.0,scratch build; no overflow; 84434 cells
-route-1,dbb3219,detailed route,,,,0,,,,stopped at DRT-0255: register-file pins off the M4 tracks
-place-4,3c9447c,placement,0.8,0.0,,,,,49.0,macros on the 48 nm grid; ideal clock
-route-2,3c9447c,detailed route,-70.2,-154.2,-10.7,0,3,13602,56.5,global-route figures; 3 Rect Only markers on the clock port net
-signoff-1,3c9447c,sign-off,-98.6,-319,-1.5,0,3,13602,56.5,route-2 database before the ECO stage; OPEN: rtl routing ir slack electrical; IR 6.04%
-synth-3,b319ed9,synthesis,,,,,,12868,,68623 cells with WINDOW_LINES 8 (71487 at 16 with the same script); register arrays mapped word by word
-place-5,a764594,placement,1.2,0.0,,,,,49.0,outline sized with the signoff-1 growth of 1.198; port register regions; ideal clock
-cts-10,a764594,clock tree,-33.6,-576.6,5.7,,,,,designed tree in SLVT; clock pins 300.8 to 357.8 ps estimated at SS; 3255 hold buffers
-grt-2,0aa87e6,global route,17.0,0.0,0.4,0,,11790,45.2,corrected estimate; no slew or load violation; outline too large for 49% (growth 1.079)
-route-3,0aa87e6,detailed route,,,,0,0,11790,45.2,grt-2 database; 0 markers after 4 passes in 16 min
-place-6,43f5196,placement,,,,,,,49.0,outline from the grt-2 growth of 1.079; core 143.964 x 215.730 um; denser power grid
-cts-11,43f5196,clock tree,-29.9,-42.8,-3.7,,,,,clock pins 299.3 to 367.5 ps estimated at SS; 3257 hold buffers
-grt-3,43f5196,global route,12.9,0.0,4.9,0,,,,no overflow; no slew or load violation on the estimate
-route-4,43f5196,detailed route,,,,0,0,11849,49.2,0 markers
-signoff-2,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,route-4 database before the ECO stage; FAIL: hold 1 endpoint; slew 8 pins; clock pin slew 87.6 ps at TT; IR 1.25%; insertion 320.8 ps
-eco-2,78644d6,ECO,10.6,0.0,5.0,,0,13605,56.5,route-2 database (WINDOW_LINES 16); repair on OpenRCX parasitics; 110 nets routed again; 3 scan-enable slew pins remain; not signed off
-eco-3,78644d6,ECO,11.6,0.0,5.2,,,,,route-4 database; without the retry; 181 clock gates upsized; 760 nets routed again; detailed route stopped at DRT-1231 on an untouched scan-enable pin
-eco-4,78644d6,ECO,11.6,0.0,5.2,,,,,as eco-3 with a retry on DRT-1231; the retry found no pin in the log and the stage stopped again
-signoff-3,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,route-4 database with --record and the bench of 3db8cb5; OPEN: hold 1 endpoint; slew; clock pin slew
-cts-s1,43f5196,clock tree,,,,,,,,strip; tree rebuilt from the moved clock entry; 2950 hold buffers (289 scan links 734 port inputs 367 register files 18 functional)
-grt-s1,43f5196,global route,15.6,0.0,1.3,0,,,,strip; no overflow
-route-s1,43f5196,detailed route,,,,0,0,,,strip; 0 markers; 578202 um of wire
-eco-5,30508b7,ECO,,,5.2,,0,11882,49.3,route-4 database; detailed route in sessions of its own (two DRT-1231 stops then clean); 447 clock gates to ICGx5; 1331 nets routed again
-signoff-4,30508b7,sign-off,10.6,0.0,-9.4,0,5,11882,49.3,eco-5 database; FAIL: 5 spacing markers at the clock trunk; hold 6 scan links at FF; skew 82.8 ps at SS (own check)
-eco-6,63a5f81,ECO,11.6,0.0,3.5,,0,11872,49.25,route-4 database; two rounds; clock gates upsized a step at a time; trunk routed again
-signoff-5,63a5f81,sign-off,10.5,0.0,3.5,0,0,11872,49.25,eco-6 database; every check of the command passed (three pending rows to remove); skew 81.3 ps at SS (own check) fails
-eco-s1,63a5f81,ECO,12.9,0.0,1.3,,,,,route-s1 database; first round complete; second stopped at RSZ-0074 in repair_design with no net over a limit; not signed off
-eco-7,e55cd1a,ECO,,,,,,,,route-4 and route-s1 databases; stopped in the first round by a restart of the machine; no figures
-place-7,b46e36f,placement,5.6,0.0,,,,,,release build of the base revision from an empty build folder; ideal clock
-cts-12,b46e36f,clock tree,-29.9,-42.8,-3.7,,,,,base; 3257 hold buffers (259 scan links 735 port inputs 396 register files 41 functional)
-grt-4,b46e36f,global route,12.9,0.0,4.9,0,,,,base; no overflow
-route-5,b46e36f,detailed route,,,,0,0,,,base; 0 violations; 558174 um of wire
-eco-8,b46e36f,ECO,11.6,0.0,2.9,,0,11873,49.25,base; two rounds; 453 clock gates upsized and 12 held by the skew; 26 hold buffers; 1386 nets routed again
-signoff-6,b46e36f,sign-off,10.7,0.0,2.9,0,0,11873,49.25,eco-8 database; SIGNOFF PASS; own checks pass (skew 77.3 ps at SS; insertion 320.8 ps); IR 1.25%
-place-s2,b46e36f,placement,4.7,0.0,,,,,,release build of the strip from an empty build folder; ideal clock
-cts-s2,b46e36f,clock tree,-0.7,-0.7,5.2,,,,,strip; 2950 hold buffers
-grt-s2,b46e36f,global route,15.6,0.0,1.3,0,,,,strip; no overflow
-route-s2,b46e36f,detailed route,,,,0,0,,,strip; 0 violations; 578202 um of wire
-eco-s2,b46e36f,ECO,13.2,0.0,3.5,,0,11792,54.01,strip; two rounds; 559 clock gates upsized; 10 hold buffers; 1315 nets routed again
-signoff-s1,b46e36f,sign-off,13.2,0.0,3.5,0,0,11792,54.01,eco-s2 database; FAIL: clock pin slew 60.064 ps at TT at 1 pin behind an ICGx5; own checks pass (skew 52.5 ps at SS); pins equal to the base
-eco-s3,e06bd65,ECO,15.3,0.0,5.0,,0,11792,54.01,strip; two rounds; 558 clock gates upsized; one ICGx5 copied for its registers' slew; 11 hold buffers; 1317 nets routed again
-signoff-s2,e06bd65,sign-off,15.3,0.0,5.0,0,0,11792,54.01,eco-s3 database; SIGNOFF PASS; own checks and pin comparison pass (skew 52.5 ps at SS; insertion 288.5 ps; clock pin slew 59.9 ps at TT); IR 1.48%
-signoff-7,d32b95c,sign-off,10.7,0.0,2.9,0,0,11873,49.25,clean checkout; make -j2 signoff rebuilt eco-8's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks pass (insertion 320.8 ps; skew 77.3 ps at SS); --release PASS (29)
-signoff-s3,d32b95c,sign-off,15.3,0.0,5.0,0,0,11792,54.01,clean checkout; make -j2 signoff rebuilt eco-s3's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks and pin comparison pass (insertion 288.5 ps; skew 52.5 ps at SS); --release PASS (30)
-scan-en-1,b4d8b81,sign-off,,,-41.5,,,,,eco-8 database with scan_en timed in the shift mode (signoff run --only timing); 11 SE pins miss hold at SS (12 at TT; 11 at FF by up to 24.0 ps); nothing else fails
-scan-en-s1,b4d8b81,sign-off,,,-17.7,,,,,eco-s3 database with scan_en timed in the shift mode (signoff run --only timing); 21 SE pins miss hold at SS by up to 16.3 ps and 27 at FF by up to 17.7 ps
-synth-4,292ade9,synthesis,,,,,,12868,,release 1.0.1 build from an empty build folder; netlist equal to synth-3's
-place-8,292ade9,placement,5.6,0.0,,,,,,base; fixed outline; equal to place-7 apart from the tap cells' names (def_compare)
-cts-13,292ade9,clock tree,-29.9,-42.8,-3.7,,,,,base; 3257 hold buffers; equal to cts-12 apart from the tap cells' names
-grt-5,292ade9,global route,12.9,0.0,4.9,0,,,,base; equal to grt-4 apart from the tap cells' names
-route-6,292ade9,detailed route,,,,0,0,,,base; 0 violations; 558174 um of wire as route-5 but 802885 vias against 803003
-place-s3,292ade9,placement,4.7,0.0,,,,,,strip; fixed outline; same cells places and nets as place-s2 but the pins of 37 scan enable nets in another order
-cts-s3,292ade9,clock tree,-0.7,-0.7,5.2,,,,,strip; 2950 hold buffers; same figures as cts-s2
-grt-s3,292ade9,global route,15.2,0.0,7.9,0,,,,strip; 1327 cells placed or sized otherwise than in grt-s2
-route-s3,292ade9,detailed route,,,,0,0,,,strip; 0 violations; 578403 um of wire
-eco-9,292ade9,ECO,11.6,0.0,2.5,,0,,,base; 8 then 3 scan enable delay cells named as their nets; stopped after the stage since the strip's SPEF was ambiguous
-eco-s4,292ade9,ECO,10.2,0.0,4.2,,0,,,strip; 30 then 14 scan enable delay cells; 14 nets named as a delay cell and STA-1652 on reading its SPEF; stopped before sign-off
-eco-10,d6953a5,ECO,11.6,0.0,2.7,,0,,,base; 6 then 2 scan enable delay cells, one driving up to 23 enables; signed off as signoff-8
-eco-s5,d6953a5,ECO,10.3,0.0,5.1,,0,,,strip; 9 then 2 scan enable delay cells; stopped before sign-off
-signoff-8,4fca932,sign-off,,,,,,,,eco-10 database; stopped after electrical failed on delay cells driving up to 23 enables (0.49 ns slew at SS; 27 fF over 23 fF); slack and crossings passed
-eco-11,ef3a7a8,ECO,11.6,0.0,2.5,,0,11874,49.25,base; two rounds; 434 and 19 clock gates upsized; 21 and 7 hold buffers; 8 scan enable delay cells each behind a BUFx4f for its enables; 1317 and 90 nets routed again
-eco-s6,ef3a7a8,ECO,10.3,0.0,5.1,,0,11801,54.04,strip; two rounds; 531 and 21 clock gates upsized and one copied; 11 and 6 hold buffers; 16 scan enable delay cells each behind a BUFx4f; 1392 and 91 nets routed again
-signoff-9,ef3a7a8,sign-off,11.6,0.0,2.5,0,0,11874,49.25,eco-11 database; SIGNOFF PASS with --record (28); own checks pass (insertion 320.8 ps; skew 77.2 ps at SS; clock pin slew 58.1 ps); shift-mode hold +2.5 ps with scan_en timed (closest SE +9.3 ps); IR 1.25%; --release PASS (29); Liberty check 12 of 12 within 0.5 ps
-signoff-s4,ef3a7a8,sign-off,10.3,0.0,5.5,0,0,11801,54.04,eco-s6 database; SIGNOFF PASS with --record (29 with frozen); own checks and pin comparison pass (insertion 294.0 ps; skew 55.4 ps at SS; clock pin slew 59.7 ps); closest SE hold +13.9 ps; IR 1.48%; --release PASS (30); Liberty check 12 of 12 within 0.4 ps
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,power_mw,note
+synth-1,33a4e85,synthesis,,,,,,13937,,,77338 cells with WINDOW_LINES 16; area includes 3247 um2 of macros
+place-1,33a4e85,placement,2.9,0.0,10.9,,,11945,48.8,,ideal clock; resumed past 8 unconstrained scan inputs; scan_en and the tie net unbuffered (18373 slew violations)
+place-2,fa6521a,placement,5.1,0.0,10.9,,,11391,49.3,,ideal clock; resumed past 8 unconstrained scan inputs; no slew or load violation
+synth-2,be13e40,synthesis,,,,,,13241,,,71218 cells with WINDOW_LINES 16; area includes 3247 um2 of macros
+place-3,be13e40,placement,4.3,0.0,10.9,,,11409,49.2,,base; ideal clock; constraint check passed; SLVT 0%; early sign-off PARTIAL with no failure
+place-3-strip,be13e40,placement,2.7,0.0,10.9,,,11410,54.2,,strip of the same netlist; west north and south pins equal to the base; early sign-off PARTIAL
+cts-9,dbb3219,clock tree,-28.9,-686.5,6.4,,,,,,scratch build; leaves balanced; scan chains ordered by clock leaf; 9853 hold buffers
+grt-1,dbb3219,global route,5.2,0.0,10.0,0,,13649,56.0,,scratch build; no overflow; 84434 cells
+route-1,dbb3219,detailed route,,,,0,,,,,stopped at DRT-0255: register-file pins off the M4 tracks
+place-4,3c9447c,placement,0.8,0.0,,,,,49.0,,macros on the 48 nm grid; ideal clock
+route-2,3c9447c,detailed route,-70.2,-154.2,-10.7,0,3,13602,56.5,,global-route figures; 3 Rect Only markers on the clock port net
+signoff-1,3c9447c,sign-off,-98.6,-319,-1.5,0,3,13602,56.5,,route-2 database before the ECO stage; OPEN: rtl routing ir slack electrical; IR 6.04%
+synth-3,b319ed9,synthesis,,,,,,12868,,,68623 cells with WINDOW_LINES 8 (71487 at 16 with the same script); register arrays mapped word by word
+place-5,a764594,placement,1.2,0.0,,,,,49.0,,outline sized with the signoff-1 growth of 1.198; port register regions; ideal clock
+cts-10,a764594,clock tree,-33.6,-576.6,5.7,,,,,,designed tree in SLVT; clock pins 300.8 to 357.8 ps estimated at SS; 3255 hold buffers
+grt-2,0aa87e6,global route,17.0,0.0,0.4,0,,11790,45.2,,corrected estimate; no slew or load violation; outline too large for 49% (growth 1.079)
+route-3,0aa87e6,detailed route,,,,0,0,11790,45.2,,grt-2 database; 0 markers after 4 passes in 16 min
+place-6,43f5196,placement,,,,,,,49.0,,outline from the grt-2 growth of 1.079; core 143.964 x 215.730 um; denser power grid
+cts-11,43f5196,clock tree,-29.9,-42.8,-3.7,,,,,,clock pins 299.3 to 367.5 ps estimated at SS; 3257 hold buffers
+grt-3,43f5196,global route,12.9,0.0,4.9,0,,,,,no overflow; no slew or load violation on the estimate
+route-4,43f5196,detailed route,,,,0,0,11849,49.2,,0 markers
+signoff-2,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,,route-4 database before the ECO stage; FAIL: hold 1 endpoint; slew 8 pins; clock pin slew 87.6 ps at TT; IR 1.25%; insertion 320.8 ps
+eco-2,78644d6,ECO,10.6,0.0,5.0,,0,13605,56.5,,route-2 database (WINDOW_LINES 16); repair on OpenRCX parasitics; 110 nets routed again; 3 scan-enable slew pins remain; not signed off
+eco-3,78644d6,ECO,11.6,0.0,5.2,,,,,,route-4 database; without the retry; 181 clock gates upsized; 760 nets routed again; detailed route stopped at DRT-1231 on an untouched scan-enable pin
+eco-4,78644d6,ECO,11.6,0.0,5.2,,,,,,as eco-3 with a retry on DRT-1231; the retry found no pin in the log and the stage stopped again
+signoff-3,43f5196,sign-off,5.1,0.0,-6.1,0,0,11849,49.2,,route-4 database with --record and the bench of 3db8cb5; OPEN: hold 1 endpoint; slew; clock pin slew
+cts-s1,43f5196,clock tree,,,,,,,,,strip; tree rebuilt from the moved clock entry; 2950 hold buffers (289 scan links 734 port inputs 367 register files 18 functional)
+grt-s1,43f5196,global route,15.6,0.0,1.3,0,,,,,strip; no overflow
+route-s1,43f5196,detailed route,,,,0,0,,,,strip; 0 markers; 578202 um of wire
+eco-5,30508b7,ECO,,,5.2,,0,11882,49.3,,route-4 database; detailed route in sessions of its own (two DRT-1231 stops then clean); 447 clock gates to ICGx5; 1331 nets routed again
+signoff-4,30508b7,sign-off,10.6,0.0,-9.4,0,5,11882,49.3,,eco-5 database; FAIL: 5 spacing markers at the clock trunk; hold 6 scan links at FF; skew 82.8 ps at SS (own check)
+eco-6,63a5f81,ECO,11.6,0.0,3.5,,0,11872,49.25,,route-4 database; two rounds; clock gates upsized a step at a time; trunk routed again
+signoff-5,63a5f81,sign-off,10.5,0.0,3.5,0,0,11872,49.25,,eco-6 database; every check of the command passed (three pending rows to remove); skew 81.3 ps at SS (own check) fails
+eco-s1,63a5f81,ECO,12.9,0.0,1.3,,,,,,route-s1 database; first round complete; second stopped at RSZ-0074 in repair_design with no net over a limit; not signed off
+eco-7,e55cd1a,ECO,,,,,,,,,route-4 and route-s1 databases; stopped in the first round by a restart of the machine; no figures
+place-7,b46e36f,placement,5.6,0.0,,,,,,,release build of the base revision from an empty build folder; ideal clock
+cts-12,b46e36f,clock tree,-29.9,-42.8,-3.7,,,,,,base; 3257 hold buffers (259 scan links 735 port inputs 396 register files 41 functional)
+grt-4,b46e36f,global route,12.9,0.0,4.9,0,,,,,base; no overflow
+route-5,b46e36f,detailed route,,,,0,0,,,,base; 0 violations; 558174 um of wire
+eco-8,b46e36f,ECO,11.6,0.0,2.9,,0,11873,49.25,,base; two rounds; 453 clock gates upsized and 12 held by the skew; 26 hold buffers; 1386 nets routed again
+signoff-6,b46e36f,sign-off,10.7,0.0,2.9,0,0,11873,49.25,,eco-8 database; SIGNOFF PASS; own checks pass (skew 77.3 ps at SS; insertion 320.8 ps); IR 1.25%
+place-s2,b46e36f,placement,4.7,0.0,,,,,,,release build of the strip from an empty build folder; ideal clock
+cts-s2,b46e36f,clock tree,-0.7,-0.7,5.2,,,,,,strip; 2950 hold buffers
+grt-s2,b46e36f,global route,15.6,0.0,1.3,0,,,,,strip; no overflow
+route-s2,b46e36f,detailed route,,,,0,0,,,,strip; 0 violations; 578202 um of wire
+eco-s2,b46e36f,ECO,13.2,0.0,3.5,,0,11792,54.01,,strip; two rounds; 559 clock gates upsized; 10 hold buffers; 1315 nets routed again
+signoff-s1,b46e36f,sign-off,13.2,0.0,3.5,0,0,11792,54.01,,eco-s2 database; FAIL: clock pin slew 60.064 ps at TT at 1 pin behind an ICGx5; own checks pass (skew 52.5 ps at SS); pins equal to the base
+eco-s3,e06bd65,ECO,15.3,0.0,5.0,,0,11792,54.01,,strip; two rounds; 558 clock gates upsized; one ICGx5 copied for its registers' slew; 11 hold buffers; 1317 nets routed again
+signoff-s2,e06bd65,sign-off,15.3,0.0,5.0,0,0,11792,54.01,,eco-s3 database; SIGNOFF PASS; own checks and pin comparison pass (skew 52.5 ps at SS; insertion 288.5 ps; clock pin slew 59.9 ps at TT); IR 1.48%
+signoff-7,d32b95c,sign-off,10.7,0.0,2.9,0,0,11873,49.25,36.11,clean checkout; make -j2 signoff rebuilt eco-8's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks pass (insertion 320.8 ps; skew 77.3 ps at SS); --release PASS (29)
+signoff-s3,d32b95c,sign-off,15.3,0.0,5.0,0,0,11792,54.01,35.13,clean checkout; make -j2 signoff rebuilt eco-s3's final netlist and DEF byte for byte; SIGNOFF PASS with --record (same figures); own checks and pin comparison pass (insertion 288.5 ps; skew 52.5 ps at SS); --release PASS (30)
+scan-en-1,b4d8b81,sign-off,,,-41.5,,,,,,eco-8 database with scan_en timed in the shift mode (signoff run --only timing); 11 SE pins miss hold at SS (12 at TT; 11 at FF by up to 24.0 ps); nothing else fails
+scan-en-s1,b4d8b81,sign-off,,,-17.7,,,,,,eco-s3 database with scan_en timed in the shift mode (signoff run --only timing); 21 SE pins miss hold at SS by up to 16.3 ps and 27 at FF by up to 17.7 ps
+synth-4,292ade9,synthesis,,,,,,12868,,,release 1.0.1 build from an empty build folder; netlist equal to synth-3's
+place-8,292ade9,placement,5.6,0.0,,,,,,,base; fixed outline; equal to place-7 apart from the tap cells' names (def_compare)
+cts-13,292ade9,clock tree,-29.9,-42.8,-3.7,,,,,,base; 3257 hold buffers; equal to cts-12 apart from the tap cells' names
+grt-5,292ade9,global route,12.9,0.0,4.9,0,,,,,base; equal to grt-4 apart from the tap cells' names
+route-6,292ade9,detailed route,,,,0,0,,,,base; 0 violations; 558174 um of wire as route-5 but 802885 vias against 803003
+place-s3,292ade9,placement,4.7,0.0,,,,,,,strip; fixed outline; same cells places and nets as place-s2 but the pins of 37 scan enable nets in another order
+cts-s3,292ade9,clock tree,-0.7,-0.7,5.2,,,,,,strip; 2950 hold buffers; same figures as cts-s2
+grt-s3,292ade9,global route,15.2,0.0,7.9,0,,,,,strip; 1327 cells placed or sized otherwise than in grt-s2
+route-s3,292ade9,detailed route,,,,0,0,,,,strip; 0 violations; 578403 um of wire
+eco-9,292ade9,ECO,11.6,0.0,2.5,,0,,,,base; 8 then 3 scan enable delay cells named as their nets; stopped after the stage since the strip's SPEF was ambiguous
+eco-s4,292ade9,ECO,10.2,0.0,4.2,,0,,,,strip; 30 then 14 scan enable delay cells; 14 nets named as a delay cell and STA-1652 on reading its SPEF; stopped before sign-off
+eco-10,d6953a5,ECO,11.6,0.0,2.7,,0,,,,base; 6 then 2 scan enable delay cells, one driving up to 23 enables; signed off as signoff-8
+eco-s5,d6953a5,ECO,10.3,0.0,5.1,,0,,,,strip; 9 then 2 scan enable delay cells; stopped before sign-off
+signoff-8,4fca932,sign-off,,,,,,,,,eco-10 database; stopped after electrical failed on delay cells driving up to 23 enables (0.49 ns slew at SS; 27 fF over 23 fF); slack and crossings passed
+eco-11,ef3a7a8,ECO,11.6,0.0,2.5,,0,11874,49.25,,base; two rounds; 434 and 19 clock gates upsized; 21 and 7 hold buffers; 8 scan enable delay cells each behind a BUFx4f for its enables; 1317 and 90 nets routed again
+eco-s6,ef3a7a8,ECO,10.3,0.0,5.1,,0,11801,54.04,,strip; two rounds; 531 and 21 clock gates upsized and one copied; 11 and 6 hold buffers; 16 scan enable delay cells each behind a BUFx4f; 1392 and 91 nets routed again
+signoff-9,ef3a7a8,sign-off,11.6,0.0,2.5,0,0,11874,49.25,36.11,eco-11 database; SIGNOFF PASS with --record (28); own checks pass (insertion 320.8 ps; skew 77.2 ps at SS; clock pin slew 58.1 ps); shift-mode hold +2.5 ps with scan_en timed (closest SE +9.3 ps); IR 1.25%; --release PASS (29); Liberty check 12 of 12 within 0.5 ps
+signoff-s4,ef3a7a8,sign-off,10.3,0.0,5.5,0,0,11801,54.04,35.15,eco-s6 database; SIGNOFF PASS with --record (29 with frozen); own checks and pin comparison pass (insertion 294.0 ps; skew 55.4 ps at SS; clock pin slew 59.7 ps); closest SE hold +13.9 ps; IR 1.48%; --release PASS (30); Liberty check 12 of 12 within 0.4 ps

@@ -4,6 +4,11 @@ Runs
 Each row of ``runs.csv`` is one run of the flow. Slack is setup slack at the slow corner with 5% OCV
 and 30 ps uncertainty, in ps. Hold, overflow and DRC columns stay empty until the clock tree and routing
 have been run.
+Power is the power outside the register files in mW (clock network, sequential and combinational
+cells) on the workload's window at TT: the sign-off command's figure for sign-off runs, and the
+flow's own power report (``make power-report``) for runs of earlier stages, which names its
+parasitics in the note. The column was added in release 1.1, and only the sign-off runs of
+releases 1.0 and 1.0.1 were filled in for earlier rows.
 
 synth-1: first synthesis
 ------------------------

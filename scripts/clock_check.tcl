@@ -3,7 +3,8 @@ set corner $::env(CORNER)
 set database $::env(CHECK_DB)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set insertion_limit 350.0
-set skew_limit 80.0
+# the design's own margin; the limit of the specification is 80 ps
+set skew_limit 76.0
 
 proc fail {message} {
   puts "FAIL clock $::corner: $message"
