@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/gate_checks.mk
 include flow/layout_checks.mk
 include flow/views.mk
+include flow/power.mk
 -include model/model.mk
 
 .PHONY: bench early ci signoff signoff-revision own-checks $(SIGNOFF_BUILDS)

@@ -707,7 +707,102 @@ specification's limits, and the ECO stage works to them:
 
 A gate is upsized while its worst register reads over 60 ps at SS (about 49 ps at TT), and a gate at
 the strongest size is copied above 68 ps at SS (55 ps at TT). No register may be clocked more than
-74 ps before the latest at SS, 2 ps inside the 76 ps margin.
+78 ps of late-derated arrival before the latest at SS, which is 74.3 ps midway between the early
+and late arrival, as the skew is judged, and 1.7 ps inside the 76 ps margin.
+
+Power report
+~~~~~~~~~~~~
+
+The flow reports the same figure on any stage database, so that a change can be judged at placement
+or after the clock tree without a sign-off run. ``make power-report VARIANT=base STAGE=cts`` writes
+``build/gcu/VARIANT/power_STAGE.rpt``, where ``STAGE`` names the database (``placed``, ``cts``,
+``grt``, ``routed``, ``eco`` or ``final``). The target runs no stage and fails when the database is
+missing. ``POWER_SPEF`` names a SPEF to read. Without it the parasitics are estimated from placement,
+with clock wires on M5 as in the clock tree stage.
+
+The activity comes from the database's own netlist, which OpenROAD writes without tap, fill and
+decap cells. Verilator builds it with the kit's cell models, rewritten as for the scan flush with
+100 ps on each flop output, the register-file models and the bench of ``design.json``. The build
+takes about 14 minutes with four jobs and is kept while its sources are unchanged. The workload run
+(``+test=workload +period_ns=1``) runs twice. The first must pass, and its ``FIGURE workload_from_ns``
+and ``FIGURE workload_to_ns`` lines give the window. The second dumps the DUT to a VCD from the first
+edge of the window and stops at the last, because Verilator ignores ``$dumpoff``. The VCD must span
+exactly the window. The bench reads ``WINDOW_LINES`` from the checkout's ``rtl/gcu.v``, so a database
+of another commit must have the same window depth (8 lines in every release so far).
+
+``flow/power_report.tcl`` reads the database with the TT Liberty of the kit and of the register
+files, the functional constraints (with propagated clocks from ``cts`` on), the parasitics and the
+VCD. Each instance goes into one group, as in the sign-off command's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+   * - clock
+     - every instance with an output on the clock network: tree and balance buffers, clock gates,
+       and the tree builder's dummy loads
+   * - sequential
+     - the other registers
+   * - register files
+     - the 13 macros, at their Liberty power alone, without the specification's 2 mW or 1 mW
+   * - combinational
+     - every other cell with a Liberty view
+
+The report gives each group's internal, switching and leakage power, the line
+``POWER stage=STAGE clock=X sequential=Y combinational=Z outside_register_files=X+Y+Z`` in mW, and a
+``COUNTS`` line with the clock gates, clock buffers, dummy loads, hold buffers (``hold*``) and flops.
+It fails when the VCD gives fewer than 90% of the flop outputs their activity, when a driver with a
+load has no parasitics, or when the groups do not add up to the timer's total.
+
+It was run on release 1.0's final database (signoff-7) with the ECO stage's extraction ``eco.spef``,
+which is the sign-off's TT extraction apart from its date. There the VCD gives 270,892 pins their
+activity and leaves none to propagation, and every group is within 0.5% of the sign-off's. The
+difference in the sequential and combinational groups was not traced. The same netlist with
+estimated parasitics reads 0.2% less in all three groups together, with the clock group 1.1% higher
+and the combinational group 1.5% lower. The clock tree stage's database reads 1.1% below the
+sign-off's, mostly in the combinational group (0.26 mW against the final database with estimated
+parasitics), where the final database has 896 more cells, 776 of them hold buffers.
+
+.. list-table:: Power outside the register files on release 1.0's databases (base, TT, mW)
+   :header-rows: 1
+
+   * - database and parasitics
+     - clock
+     - sequential
+     - combinational
+     - all three
+   * - sign-off command, final, TT extraction (signoff-7)
+     - 12.642
+     - 12.585
+     - 10.883
+     - 36.110
+   * - power report, final, ``eco.spef``
+     - 12.642
+     - 12.564
+     - 10.836
+     - 36.042
+   * - power report, final, estimated
+     - 12.780
+     - 12.529
+     - 10.673
+     - 35.983
+   * - power report, cts, estimated
+     - 12.730
+     - 12.556
+     - 10.416
+     - 35.702
+   * - power report, placed, estimated
+     - 0.721
+     - 10.865
+     - 9.872
+     - 21.457
+
+Before the clock tree the clock is ideal. The clock group then holds only the 761 clock gates of
+synthesis, the gated clock nets carry no wire, and the net from the clock port to the gates and to
+the flops clocked directly is driven by the port and counted in no group. The flops' clock pins
+also see an ideal edge, which lowers the sequential group. A report on the placed database therefore
+compares placements with each other and does not estimate the final figure.
 
 RTL freeze
 ----------
