@@ -110,19 +110,26 @@ proc gate_clock_slew {inst} {
   }
   return $worst
 }
+#
+# Every change to a gate moves its registers' clock, and the second round has no round after it
+# to mend the hold that this moves: in eco-12 the first round's 269 upsized and 80 copied gates left
+# -44.3 ps of hold at FF once routed. So the second round changes a gate only where its registers
+# read over 71 ps at SS, which is the 58 ps margin at TT, and the first round works to 60 ps.
+set gate_limit [expr {$source eq "routed" ? 60.0 : 71.0}]
+set copy_limit [expr {$source eq "routed" ? 68.0 : 71.0}]
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set upsized 0
 foreach inst [$block getInsts] {
   set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
-  if {$size < 0 || [gate_clock_slew $inst] <= 60.0} continue
+  if {$size < 0 || [gate_clock_slew $inst] <= $gate_limit} continue
   while {$size < [llength $gate_sizes] - 1} {
     incr size
     $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
-    if {[gate_clock_slew $inst] <= 60.0} break
+    if {[gate_clock_slew $inst] <= $gate_limit} break
   }
   incr upsized
 }
-utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
+utl::info FLW 96 "$upsized clock gates upsized for more than $gate_limit ps of slew at their registers"
 
 # A gate at the strongest size can still be too slow where its registers spread wide: in the
 # strip's eco-s2, u_stage_buf.even_entry[5][6] read 60.06 ps at TT behind an ICGx5 whose 13
@@ -132,10 +139,11 @@ utl::info FLW 96 "$upsized clock gates upsized for the slew at their registers"
 # gate, along the wider side of their spread, and stands at their centre.
 set strongest [lindex $gate_sizes end]
 set copied 0
+set ::far_copies [expr {$source eq "routed" ? 0 : 1000}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $strongest} continue
   set slew [gate_clock_slew $inst]
-  if {$slew <= 68.0} continue
+  if {$slew <= $copy_limit} continue
   set gated_net [[$inst findITerm GCLK] getNet]
   set box [$inst getBBox]
   set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -159,11 +167,15 @@ foreach inst [$block getInsts] {
   set high_distance [expr {abs([lindex $high end $axis] - $gate_position)}]
   set far [expr {$low_distance > $high_distance ? $low : $high}]
 
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_far"]
+  # a gate copied in the first round may be copied again, so each copy is numbered
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_far[incr ::far_copies]"]
+  if {$copy eq "NULL"} {
+    utl::error FLW 83 "no copy of the clock gate [$inst getName] could be made"
+  }
   foreach term {CLK ENA SE} {
     [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
   }
-  set far_net [odb::dbNet_create $block "[$gated_net getName]_far"]
+  set far_net [odb::dbNet_create $block "[$gated_net getName]_far$::far_copies"]
   $far_net setSigType CLOCK
   [$copy findITerm GCLK] connect $far_net
   set sx 0
