@@ -136,7 +136,10 @@ utl::info FLW 96 "$upsized clock gates upsized for more than $gate_limit ps of s
 # registers spread over 25 by 33 um. The release runs read the clock pins' slew 1.23 times as high
 # at SS as at TT, so a strongest gate is copied when its worst register reads over 68 ps at SS
 # (55 ps at TT, under the 58 ps margin). The copy takes the half of the registers farther from the
-# gate, along the wider side of their spread, and stands at their centre.
+# gate, along the wider side of their spread, and stands beside the gate. Placed at the centre of
+# its registers, as in release 1.0, it took the gate's clock net along with it: in eco-12 the 80
+# copies of the first round clocked their registers at up to 384 ps at SS, against 322 ps, and the
+# second round's skew repair then added 5,836 delay buffers.
 set strongest [lindex $gate_sizes end]
 set copied 0
 set ::far_copies [expr {$source eq "routed" ? 0 : 1000}]
@@ -187,7 +190,7 @@ foreach inst [$block getInsts] {
     incr sx $x
     incr sy $y
   }
-  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setLocation {*}[$inst getLocation]
   $copy setPlacementStatus PLACED
   utl::info FLW 76 [format "clock gate %s: %.1f ps at SS, %d of its %d registers moved to a copy" \
     [$inst getName] $slew [llength $far] [llength $loads]]
@@ -283,6 +286,11 @@ utl::info FLW 82 "skew pass [expr {$pass + 1}]: [expr {$skew_buffers - $pass_buf
 if {$skew_buffers == $pass_buffers} break
 }
 utl::info FLW 80 "$skew_buffers delay buffers in front of $skew_drivers clock leaf drivers for the skew, $skew_left left over"
+# A few dozen buffers are expected; hundreds mean that some registers are clocked far too late,
+# which the repair cannot mend, so the stage stops.
+if {$skew_buffers > 400} {
+  utl::error FLW 84 "$skew_buffers delay buffers for the skew: the latest register clock, [format %.1f $latest_clock] ps at SS, is out of line"
+}
 
 # Scan enable leaves. The placement repair built the scan enable tree on estimated wires, and
 # once routed, leaves of up to 117 clock gate and flop enables behind one BUFx24 reached 0.346 ns
