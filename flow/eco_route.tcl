@@ -111,12 +111,15 @@ proc gate_clock_slew {inst} {
   return $worst
 }
 #
-# Every change to a gate moves its registers' clock, and the second round has no round after it
-# to mend the hold that this moves: in eco-12 the first round's 269 upsized and 80 copied gates left
-# -44.3 ps of hold at FF once routed. So the second round changes a gate only where its registers
-# read over 71 ps at SS, which is the 58 ps margin at TT, and the first round works to 60 ps.
-set gate_limit [expr {$source eq "routed" ? 60.0 : 71.0}]
-set copy_limit [expr {$source eq "routed" ? 68.0 : 71.0}]
+# Every change to a gate moves its registers' clock, and only a later round can mend the hold that
+# this moves once routed: in eco-12 the first round's 269 upsized and 80 copied gates left -44.3 ps
+# of hold at FF, and in eco-s7 the second round's 19 changes left -11.5 ps. So the first round
+# works to 60 ps, the second changes a gate only where its registers read over 71 ps at SS, which
+# is the 58 ps margin at TT, and the third (from eco_2) changes no clock at all: neither gates nor
+# the skew delays below.
+set clock_changes [expr {$source ne "eco_2"}]
+set gate_limit [expr {$source eq "routed" ? 60.0 : ($clock_changes ? 71.0 : 1e9)}]
+set copy_limit [expr {$source eq "routed" ? 68.0 : ($clock_changes ? 71.0 : 1e9)}]
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set upsized 0
 foreach inst [$block getInsts] {
@@ -143,6 +146,9 @@ utl::info FLW 96 "$upsized clock gates upsized for more than $gate_limit ps of s
 set strongest [lindex $gate_sizes end]
 set copied 0
 set ::far_copies [expr {$source eq "routed" ? 0 : 1000}]
+if {$source eq "eco_2"} {
+  set ::far_copies 2000
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $strongest} continue
   set slew [gate_clock_slew $inst]
@@ -244,7 +250,7 @@ utl::info FLW 78 [format "latest register clock %.1f ps at SS, so no register be
 set skew_buffers 0
 set skew_drivers 0
 set skew_left 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$clock_changes && $pass < 4} {incr pass} {
 set pass_buffers $skew_buffers
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

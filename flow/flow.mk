@@ -131,12 +131,14 @@ $(STAGE_DIR)/drt.stamp: grt
 	$(call staged,$@,$(DRT_INPUTS),$(VARIANT),$(STAGE_DIR)/routed.odb,\
 	  cd $(STAGE_DIR) && $(STAGE_ENV) $(OPENROAD) -log drt.log $(GCU_ROOT)/flow/drt.tcl)
 
-# The last repairs on the routed database, with extracted parasitics, in two rounds. The first
+# The last repairs on the routed database, with extracted parasitics, in three rounds. The first
 # repairs routed.odb into eco_1.odb. Its rerouted clock gates moved clock arrivals by up to 15 ps,
 # which left hold misses on scan links (runs/eco-5.rst), so a second round repairs eco_1.odb, on
-# its own extraction, into eco.odb. Each round's detailed route runs in sessions of its own: one
-# that stops on a pin without access points (DRT-1231, eco_drt.tcl) ends with status 3, and the
-# next one routes that pin's net again too; six sessions a round at most.
+# its own extraction, into eco_2.odb. Its own clock changes left hold misses too (eco-s7), so a
+# third round, which changes no clock, repairs eco_2.odb into eco.odb. Each round's detailed route
+# runs in sessions of its own: one that stops on a pin without access points (DRT-1231,
+# eco_drt.tcl) ends with status 3, and the next one routes that pin's net again too; six sessions
+# a round at most.
 ECO_ROUND_SESSIONS = 1 2 3 4 5 6
 # $(1) source database, $(2) target database
 define eco_round
@@ -155,7 +157,8 @@ $(STAGE_DIR)/eco.stamp: drt
 	  cd $(STAGE_DIR) && \
 	  $(STAGE_ENV) $(OPENROAD) -log eco.log $(GCU_ROOT)/flow/eco.tcl && \
 	  $(call eco_round,routed,eco_1) && \
-	  $(call eco_round,eco_1,eco))
+	  $(call eco_round,eco_1,eco_2) && \
+	  $(call eco_round,eco_2,eco))
 
 finish: $(STAGE_DIR)/finish.stamp
 $(STAGE_DIR)/finish.stamp: eco
