@@ -86,6 +86,24 @@ if {[$clock_port_net getNonDefaultRule] ne "NULL"} {
 # repair on extracted parasitics
 remove_fillers
 
+# The tree stage's clustering can leave a gate copy with no register (an empty group): in the base
+# revision of eco-12, u_tracker.tag_group[14].u_gate_state.u_cell_copy1 drove nothing, cost clock
+# power and left a clock net without wire, which the own clock check refused. Such a gate is
+# removed, and the nets at its inputs are routed again.
+set dead_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [llength [$gated getITerms]] + [llength [$gated getBTerms]] > 1} continue
+  utl::info FLW 120 "clock gate [$inst getName] drives nothing and is removed"
+  odb::dbInst_destroy $inst
+  if {$gated ne "NULL"} {
+    odb::dbNet_destroy $gated
+  }
+  incr dead_gates
+}
+utl::info FLW 121 "$dead_gates clock gates that drive nothing removed"
+
 # Clock gates whose registers lie far apart drive them with a slow edge, since the tree
 # stage sized each gate by its register count alone. The limit is 60 ps at TT and the design's
 # own margin 58 ps; signoff-2 read up to 87.6 ps there at the registers of ICGx2 gates whose 8
