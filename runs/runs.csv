@@ -70,3 +70,31 @@ eco-11,ef3a7a8,ECO,11.6,0.0,2.5,,0,11874,49.25,,base; two rounds; 434 and 19 clo
 eco-s6,ef3a7a8,ECO,10.3,0.0,5.1,,0,11801,54.04,,strip; two rounds; 531 and 21 clock gates upsized and one copied; 11 and 6 hold buffers; 16 scan enable delay cells each behind a BUFx4f; 1392 and 91 nets routed again
 signoff-9,ef3a7a8,sign-off,11.6,0.0,2.5,0,0,11874,49.25,36.11,eco-11 database; SIGNOFF PASS with --record (28); own checks pass (insertion 320.8 ps; skew 77.2 ps at SS; clock pin slew 58.1 ps); shift-mode hold +2.5 ps with scan_en timed (closest SE +9.3 ps); IR 1.25%; --release PASS (29); Liberty check 12 of 12 within 0.5 ps
 signoff-s4,ef3a7a8,sign-off,10.3,0.0,5.5,0,0,11801,54.04,35.15,eco-s6 database; SIGNOFF PASS with --record (29 with frozen); own checks and pin comparison pass (insertion 294.0 ps; skew 55.4 ps at SS; clock pin slew 59.7 ps); closest SE hold +13.9 ps; IR 1.48%; --release PASS (30); Liberty check 12 of 12 within 0.4 ps
+bench-10,15ca444,bench,,,,,,,,,"release 1.1 RTL with the bench of 1.0: 12 of 12 runs; coverage 787 of 787 lines and 436 of 436 branches; mutants 27 of 30 and 18 of 20 control, four survivors on the changed tracker lines"
+synth-5,15ca444,synthesis,,,,,,12892,,,68226 cells; 800 inferred and RTL clock gates before copies (761 in synth-4)
+place-9,15ca444,placement,3.7,0.0,,,,,,,base; 72641 cells
+place-s4,15ca444,placement,4.0,0.0,,,,,,,strip; 72289 cells
+cts-e0,15ca444,clock tree,-157.8,-18921,10.0,,,,,,base; no dummy loads; one balance chain shared by up to 8 leaf drivers: 105 buffers in 89 chains; 4107 hold buffers; setup after the hold repair (runs/power-2.rst)
+cts-s10,15ca444,clock tree,-88.7,-9167,10.0,,,,,,strip; as cts-e0: 242 balance buffers in 182 chains; 4747 hold buffers
+cts-e1,15ca444,clock tree,-67.6,-6780,10.0,,,,,,base; dummy loads (85) and shared chains: 72 balance buffers; 3799 hold buffers
+cts-e2,15ca444,clock tree,-141.3,-15973,10.0,,,,,,base; no dummy loads; shared chains; 20 ps window in 15 ps steps: 338 balance buffers; 4507 hold buffers
+cts-e3,4fd15ed,clock tree,-67.7,-4914,10.0,,,,,29.33,base; no dummy loads; a chain for each early leaf: 417 balance buffers; 3523 hold buffers; power by a scratch session (runs/power-2.rst)
+cts-e4,15ca444,clock tree,-67.9,-6982,10.0,,,,,,base; release 1.0's clock tree script: 85 dummy loads; 236 balance buffers; 3701 hold buffers
+cts-s4,4fd15ed,clock tree,-32.9,-1362,10.0,,,,,30.69,strip; as cts-e3: 1082 balance buffers; 3703 hold buffers; ICGx2 gates 100 ps from input to registers set the balance target; power by a scratch session
+cts-e5,15ca444,clock tree,-67.0,-4415,10.0,,,,,28.88,base; LVT gates and leaf buffers: 759 balance buffers; 3936 hold buffers; power by a scratch session
+cts-s5,15ca444,clock tree,-123.5,-11047,10.0,,,,,30.81,strip; LVT gates and leaf buffers: leaves up to 400.9 ps; 1593 balance buffers; 4589 hold buffers; power by a scratch session
+cts-s6,15ca444,clock tree,-116.7,-12349,10.0,,,,,,strip; as cts-s5 with 80 dummy loads: 1350 balance buffers; 4693 hold buffers
+cts-e6,15ca444,clock tree,-66.4,-3931,10.0,,,,,,base; as cts-e5 with the delay placed high in the tree: 446 balance buffers in 400 chains; 4082 hold buffers
+cts-s7,15ca444,clock tree,-131.6,-11450,10.0,,,,,,strip; as cts-e6: 761 balance buffers; 4462 hold buffers
+cts-e7,15ca444,clock tree,-62.2,-3810,10.0,,,,,28.49,base; LVT gates only; delay placed high: 454 balance buffers; 3808 hold buffers; power by a scratch session
+cts-s8,15ca444,clock tree,-54.8,-1540,10.0,,,,,29.10,strip; as cts-e7: 750 balance buffers; 4061 hold buffers; power by a scratch session
+cts-e8,255f768,clock tree,-68.4,-3944,10.0,,,,,27.73,base; as cts-e7 with 525 gates sized for 60 ps of clock slew at SS: 147 balance buffers in 140 chains; 3539 hold buffers; power by make power-report (estimated parasitics); the clock tree of the release build
+cts-s9,255f768,clock tree,-61.4,-2325,10.0,,,,,27.79,strip; as cts-e8 with 573 gates sized: 217 balance buffers in 194 chains; 3589 hold buffers; the clock tree of the release build; power by make power-report (estimated parasitics)
+grt-6,255f768,global route,15.9,0.0,9.6,0,,,,,base; after the repair at global route (-72.0 ps before it)
+grt-s4,255f768,global route,-36.6,-773,-4.3,0,,,,,strip; the repair at global route left l1_req_ready into the L1 request store at -36.6 ps
+route-7,255f768,detailed route,,,,,0,,,,base; 0 violations
+route-s4,255f768,detailed route,,,,,0,,,,strip; 0 violations
+eco-12,4518224,ECO,,,,,,,,,"base; first round left -44.3 ps of hold at FF (269 gates upsized; 80 copied to their registers' centre); the second round stopped on a copy name taken in the first; run again with numbered copies, its copies clocked registers at up to 384 ps at SS and the second round added 5836 skew delay buffers; stopped"
+eco-13,c91ad12,ECO,15.4,0.0,2.8,,0,,,,"base; copies beside their gates; two rounds; 269 and 2 gates upsized, 80 and 2 copied; 2 and 10 skew delay buffers"
+signoff-10,c91ad12,sign-off,15.4,0.0,2.8,0,0,11869,49.24,28.40,"eco-13 database; SIGNOFF PASS with --record (28, power goal included: clock 7.94, sequential 9.63, combinational 10.83); skew 66.8 ps, latency 260.1 ps, clock pin slew 57.8 ps; own clock check FAILED: a gate copy from the tree stage drove nothing (its net unwired); superseded by the three-round ECO"
+eco-s7,c91ad12,ECO,15.7,0.0,-11.5,,,,,,"strip; copies beside their gates; two rounds; 328 and 19 gates upsized, 132 and 19 copied; the second round's changes left -11.5 ps of hold at FF; two earlier strip attempts were stopped in their first round for the base revision's fixes"

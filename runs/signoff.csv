@@ -4,19 +4,20 @@ gcu-base,bench_gather4_cycles,8
 gcu-base,bench_rate_after_stall,1
 gcu-base,bench_workload_from_ns,125
 gcu-base,bench_workload_to_ns,509
-gcu-base,cell_area_um2,11873.7
+gcu-base,cell_area_um2,11868.8
 gcu-base,core_area_um2,31057.4
 gcu-base,die_area_um2,31839
 gcu-base,excepted_endpoints,4
 gcu-base,exceptions,5
-gcu-base,hold_slack_ns,0.002522
+gcu-base,hold_slack_ns,0.002767
 gcu-base,max_delays_ns,1
 gcu-base,period_ns,1
-gcu-base,power_mw,130.754
-gcu-base,setup_slack_ns,0.011614
-gcu-base,synth_cells,68610
-gcu-base,timed_endpoints,90481
-gcu-base,wire_length_um,559369
+gcu-base,power_mw,123.038
+gcu-base,power_outside_register_files_mw,28.3997
+gcu-base,setup_slack_ns,0.015421
+gcu-base,synth_cells,68213
+gcu-base,timed_endpoints,91294
+gcu-base,wire_length_um,569833
 gcu-strip,bench_cycles,584
 gcu-strip,bench_gather4_cycles,8
 gcu-strip,bench_rate_after_stall,1
