@@ -4,35 +4,36 @@ gcu-base,bench_gather4_cycles,8
 gcu-base,bench_rate_after_stall,1
 gcu-base,bench_workload_from_ns,125
 gcu-base,bench_workload_to_ns,509
-gcu-base,cell_area_um2,11868.8
+gcu-base,cell_area_um2,11868.2
 gcu-base,core_area_um2,31057.4
 gcu-base,die_area_um2,31839
 gcu-base,excepted_endpoints,4
 gcu-base,exceptions,5
-gcu-base,hold_slack_ns,0.002767
+gcu-base,hold_slack_ns,0.005083
 gcu-base,max_delays_ns,1
 gcu-base,period_ns,1
-gcu-base,power_mw,123.038
-gcu-base,power_outside_register_files_mw,28.3997
-gcu-base,setup_slack_ns,0.015421
+gcu-base,power_mw,123.023
+gcu-base,power_outside_register_files_mw,28.3845
+gcu-base,setup_slack_ns,0.015757
 gcu-base,synth_cells,68213
-gcu-base,timed_endpoints,91294
-gcu-base,wire_length_um,569833
+gcu-base,timed_endpoints,91291
+gcu-base,wire_length_um,569834
 gcu-strip,bench_cycles,584
 gcu-strip,bench_gather4_cycles,8
 gcu-strip,bench_rate_after_stall,1
 gcu-strip,bench_workload_from_ns,125
 gcu-strip,bench_workload_to_ns,509
-gcu-strip,cell_area_um2,11801.3
+gcu-strip,cell_area_um2,11933.7
 gcu-strip,core_area_um2,28156.6
 gcu-strip,die_area_um2,28909.2
 gcu-strip,excepted_endpoints,4
 gcu-strip,exceptions,5
-gcu-strip,hold_slack_ns,0.005516
+gcu-strip,hold_slack_ns,0.005118
 gcu-strip,max_delays_ns,1
 gcu-strip,period_ns,1
-gcu-strip,power_mw,129.789
-gcu-strip,setup_slack_ns,0.010282
-gcu-strip,synth_cells,68610
-gcu-strip,timed_endpoints,90484
-gcu-strip,wire_length_um,579449
+gcu-strip,power_mw,123.41
+gcu-strip,power_outside_register_files_mw,28.7717
+gcu-strip,setup_slack_ns,0.01577
+gcu-strip,synth_cells,68213
+gcu-strip,timed_endpoints,91501
+gcu-strip,wire_length_um,594862
