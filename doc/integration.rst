@@ -173,7 +173,7 @@ and early clock-to-output arcs, taken from the early model. A positive differenc
 above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
 fewer.
 
-.. list-table:: Liberty check of the base revision, eco-11 database with the signoff-9 parasitics
+.. list-table:: Liberty check of the base revision, release 1.1: eco-14 database with the signoff-11 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -188,44 +188,48 @@ fewer.
      - SS
      - 228
      - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 16.3 to 30.4
+     - -0.4 (``l1_rsp_ready``)
+     - 14.6 to 28.0
      - pass
    * - func
      - TT
      - 228
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 12.9 to 22.6
+     - 11.4 to 22.2
      - pass
    * - func
      - FF
      - 228
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 10.9 to 19.0
+     - 9.7 to 19.2
      - pass
    * - shift
      - SS
      - 232
      - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 16.2 to 123.4
+     - -0.4 (``l1_rsp_ready``)
+     - 14.5 to 110.8
      - pass
    * - shift
      - TT
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 12.9 to 104.1
+     - 11.4 to 95.3
      - pass
    * - shift
      - FF
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 10.9 to 94.2
+     - 9.7 to 87.5
      - pass
+
+On the eco-14 database, ``make liberty-check-bad`` refused the same three arcs and no other.
+The models of release 1.1's strip revision were not written, since that revision is not signed
+off. The table below is release 1.0.1's strip (eco-s6).
 
 .. list-table:: Liberty check of the strip revision, eco-s6 database with the signoff-s4 parasitics
    :header-rows: 1

@@ -29,17 +29,17 @@ RTL of commit 15ca444 (release 1.1); the sign-off command and the own checks ran
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | in the SDC |
 | hold at SS, TT and FF | no violation | +14.2, +12.2 and +5.1 ps | +18.7, +11.9 and +5.1 ps |
 | power outside the register files | release 1.1: at most 28.9 mW (base), 28.1 mW (strip), 20% under 1.0 | 28.38 mW (1.0: 36.11 mW, -21.4%) | **28.77 mW, open** (1.0: 35.13 mW, -18.1%) |
-| insertion delay | at most 350 ps | 295.9 ps at SS, 240.4 ps at TT, 213.1 ps at FF | see signoff-s5 in runs/runs.csv |
-| skew | at most 80 ps (design margin 76 ps) | 68.0 ps at SS, 60.7 ps at TT, 58.6 ps at FF | 70.4 ps at SS (sign-off command) |
+| insertion delay | at most 350 ps | 295.9 ps at SS, 240.4 ps at TT, 213.1 ps at FF | 310.6 ps at SS, 249.5 ps at TT, 219.6 ps at FF |
+| skew | at most 80 ps (design margin 76 ps) | 68.0 ps at SS, 60.7 ps at TT, 58.6 ps at FF | 70.4 ps at SS, 58.6 ps at TT, 54.0 ps at FF |
 | clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 57.8 ps | **73.0 ps on 8 pins, open** |
 | slew | Liberty and SDC limits (0.32 ns) | no pin over | no pin over |
-| SLVT share | at most 32% of cells | 0.49% | see runs/runs.csv |
-| utilization | 49% base, 54% strip, within 0.5 points, final database | 49.24% | 54.51% |
+| SLVT share | at most 32% of cells | 0.49% | 0.68% |
+| utilization | 49% base, 54% strip, within 0.5 points, final database | 49.24% | **54.51%, own check fails** |
 | outline | die 31,800 to 31,900 um2 (base), 28,870 to 28,950 um2 (strip) | 146.124 x 217.890 um, 31,839 um2 | 132.678 x 217.890 um, 28,909 um2 |
-| pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | see runs/runs.csv |
+| pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | 1541 pins equal to release 1.0; 0 differences from the base revision |
 | static IR drop | at most 2% per rail | 1.22% (8.6 mV) at 123.0 mW | 1.55% (10.8 mV) at 123.4 mW |
 | DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers | passed, 0 markers |
-| scan, reset | 32 chains flushed, no unknown control output | passed | scan flush passed |
+| scan, reset | 32 chains flushed, no unknown control output | passed | passed |
 | equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed | passed |
 | `gather4_cycles` | at most 8.0 | 8.0 | 8.0 |
 | bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | 12 of 12, and 24 gate-level runs |
@@ -75,8 +75,8 @@ that of commit 58f26fe.
 Release 1.0 is signoff-7 and signoff-s3; release 1.1 is signoff-11 (base) and signoff-s5 (strip).
 The base revision passed the sign-off command with the goal, every own check (scan flush, reset,
 clock with the 76 ps skew margin, utilization, SLVT, and every pin against release 1.0's list).
-Its `--release` run and the timing views and Liberty checks on the new database are recorded in
-runs/power-2.rst where they finished. The strip is open, as above. The build folder was new for
+`signoff run signoff/gcu.toml -D variant=base --release` passed (29), and its timing views were
+written again and all twelve models pass the Liberty check within 0.5 ps (doc/integration.rst). The strip is open, as above. The build folder was new for
 this release, but the flow was corrected and stages run again in it while the release was built
 (runs/power-2.rst), so no single uninterrupted `make -j2 signoff` from an empty folder stands
 behind these figures.
