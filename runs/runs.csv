@@ -100,5 +100,5 @@ signoff-10,c91ad12,sign-off,15.4,0.0,2.8,0,0,11869,49.24,28.40,"eco-13 database;
 eco-s7,c91ad12,ECO,15.7,0.0,-11.5,,,,,,"strip; copies beside their gates; two rounds; 328 and 19 gates upsized, 132 and 19 copied; the second round's changes left -11.5 ps of hold at FF; two earlier strip attempts were stopped in their first round for the base revision's fixes"
 eco-14,58f26fe,ECO,15.8,0.0,5.1,,0,,,,"base; three rounds; one gate copy that drove nothing removed; 269 and 2 gates upsized, 80 and 2 copied, none in the third round; 2 and 10 skew delay buffers; hold -12.7 ps after the first round and 2.6 ps after the second"
 eco-s8,58f26fe,ECO,15.8,0.0,5.1,,0,,,,"strip; three rounds; 328 and 19 gates upsized, 132 and 19 copied, none in the third round; 4 skew delay buffers; hold -11.5 ps after the second round, mended by the third"
-signoff-11,58f26fe,sign-off,15.8,0.0,5.1,0,0,11868,49.24,28.38,"eco-14 database; SIGNOFF PASS with --record (28, power goal 28.38 of at most 28.9 mW: clock 7.92, sequential 9.63, combinational 10.83); own checks pass (insertion 295.9 ps, skew 68.0 ps at SS); clock pin slew 57.8 ps; IR 1.22%; 1541 pins equal to release 1.0"
-signoff-s5,58f26fe,sign-off,15.8,0.0,5.1,0,0,11934,54.51,28.77,"eco-s8 database; SIGNOFF FAIL (clocks and goals, both listed in signoff/pending): 8 clock pins at 73.0 ps at TT, power 28.77 against 28.1 mW (clock 8.13, sequential 9.66, combinational 10.98); skew 70.4 ps; IR 1.55%"
+signoff-11,58f26fe,sign-off,15.8,0.0,5.1,0,0,11868,49.24,28.38,"eco-14 database; SIGNOFF PASS with --record (28, power goal 28.38 of at most 28.9 mW: clock 7.92, sequential 9.63, combinational 10.83); own checks pass (insertion 295.9 ps, skew 68.0 ps at SS); clock pin slew 57.8 ps; IR 1.22%; 1541 pins equal to release 1.0; --release PASS (29); Liberty check 12 of 12 within 0.5 ps on the views written again"
+signoff-s5,58f26fe,sign-off,15.8,0.0,5.1,0,0,11934,54.51,28.77,"eco-s8 database; SIGNOFF FAIL (clocks and goals, both listed in signoff/pending): 8 clock pins at 73.0 ps at TT, power 28.77 against 28.1 mW (clock 8.13, sequential 9.66, combinational 10.98); skew 70.4 ps; IR 1.55%; own checks: scan flush, reset, clock (insertion 310.6 ps, skew 70.4 ps), SLVT, both pin comparisons pass; utilization 54.51% fails the 54.0 +/- 0.5 band"
