@@ -307,12 +307,15 @@ Bound registers
      - bits
      - meaning, relative to the coming edge
    * - finish
-     - 8
+     - 9
      - bound on the edge at which the last accepted word is loaded into the output register, before the
        stall seen at the last edge
    * - walk free
      - 5
      - bound on the edge of the last pass, plus 2, at least 0
+   * - fill
+     - 8
+     - words in the staging buffer or still to be written by the beats folded in
 
 In each cycle the cost k of the beat captured two edges before is folded in, and both registers step to
 the next edge:
@@ -321,7 +324,13 @@ the next edge:
   ``f = finish`` and ``w = walk_free``),
 * ``finish <- max(f + s - 1, 0)``, ``walk_free <- max(w - 1, 0)``,
 
-where s is 1 when ``smem_wr_ready`` was 0 at the last edge.
+where s is 1 when a word waited in the output register at the last edge (``smem_wr_valid`` at 1 and
+``smem_wr_ready`` at 0). A low ``smem_wr_ready`` with no word presented delays nothing and is no stall.
+
+A third register counts the staging buffer's fill in words. In each cycle it adds the cost k folded
+into the bounds, and takes back one for each pass that makes no word and one for each word read or
+bypassed out of the staging buffer. Since a half of cost a makes a - e words in a passes of which e
+are empty, once a beat's passes are done only its words not yet read out are counted.
 
 Decision
 ~~~~~~~~
@@ -343,12 +352,15 @@ at least 1. With ``B = f + s``:
    * - not stalled, m >= 2
      - n = 0, and ``B <= 2``, or ``m <= 3`` and ``B + m <= 8``
    * - stalled (s = 1)
-     - ``B + 3m <= 126``, and n = 0 when m >= 2
+     - ``fill + k + 3m <= 126``, and n = 0 when m >= 2
 
 The first row keeps the pin registers free: the beat ahead of the candidate starts its walk by edge
-E+1. The stalled row fills the staging buffer: every word not yet presented is counted in the bound,
-so at most 126 - 3m entries are taken and the buffer cannot overflow. The other rows keep the 8-cycle
-rule, derived below.
+E+1. The stalled row fills the staging buffer: every word in the buffer or still to be written by a
+folded beat is counted in ``fill + k``, and the undecided beats and the candidate make at most m words
+each, so at most 126 entries are taken and the buffer cannot overflow. Admission therefore stops only
+when fewer than 3m + 2 entries are free. The other rows keep the 8-cycle rule, derived below. They use
+the bound B, which counts every beat taken during a stall at its full cost, so after a long stall
+admission reopens once B has counted down, which can be later than the buffer empties.
 
 Why the 8-cycle rule holds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,8 +411,9 @@ first write even after a stall, or ``B + m <= 8``, where ``F <= max(B, 5) + m`` 
 For m = 1, folding the undecided beats at edges E-1 and E and the candidate at E+1 gives ``F(X) - E
 <= max(f + n + 1, 6)``. One edge is kept for a stall at edge E, between the decision and the transfer,
 so ``F(X) <= E + 8`` holds when ``f + s <= 7 - n``. A stall before edge E is already in s and in
-finish, so the rule holds for every beat with ``smem_wr_ready`` at 1 from the second edge before its
-transfer onwards.
+finish, so the rule holds for every beat with no write stalled from the second edge before its
+transfer onwards. Only a stall delays a word, so an edge with ``smem_wr_ready`` at 0 and no word
+presented counts for nothing.
 
 Aligned traffic has cost 1 in every half. At one beat a cycle, the beat captured at E-2 folds to
 ``finish = 3`` and ``walk_free = 1`` (its word is presented at E+1 by bypass or at E+3 through the

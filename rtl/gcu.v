@@ -412,7 +412,8 @@ module gcu #(
   wire [11:0] write_address1;
   wire [3:0] write_chunks1;
   wire [2:0] write_slot;
-  wire write_ready_q;
+  wire write_stall_q;
+  wire buffer_pop;
   wire error_valid;
   wire [2:0] error_slot;
   wire barrier_hold;
@@ -466,7 +467,8 @@ module gcu #(
     .write_address1(write_address1),
     .write_chunks1(write_chunks1),
     .write_slot(write_slot),
-    .write_ready_q(write_ready_q),
+    .write_stall_q(write_stall_q),
+    .buffer_pop(buffer_pop),
     .error_valid(error_valid),
     .error_slot(error_slot),
     .barrier_hold(barrier_hold)
@@ -501,7 +503,8 @@ module gcu #(
     .out_address(buffer_address),
     .out_chunks(buffer_chunks),
     .out_slot(buffer_slot),
-    .out_ready(buffer_ready)
+    .out_ready(buffer_ready),
+    .out_pop(buffer_pop)
   );
 
   gcu_smem_wr u_smem_wr (
@@ -519,7 +522,7 @@ module gcu #(
     .smem_wr_data(smem_wr_data),
     .smem_wr_be(smem_wr_be),
     .smem_wr_ready(smem_wr_ready),
-    .write_ready_q(write_ready_q),
+    .write_stall_q(write_stall_q),
     .written_valid(written_valid),
     .written_slot(written_slot),
     .written_bytes(written_bytes)

@@ -57,7 +57,8 @@ module gcu_return (
   output reg [3:0] write_chunks1,
   output reg [2:0] write_slot,
 
-  input write_ready_q,
+  input write_stall_q,
+  input buffer_pop,
 
   output reg error_valid,
   output reg [2:0] error_slot,
@@ -320,7 +321,8 @@ module gcu_return (
   end
 
   // admission
-  reg [7:0] finish;
+  reg [8:0] finish;
+  reg [7:0] fill;
   reg [4:0] walk_free;
   reg cost_known;
   reg [2:0] cost_base;
@@ -340,17 +342,23 @@ module gcu_return (
 
   // bounds on the last write presented and the last pass, relative to the
   // coming edge, with a stall seen at the last edge added
-  wire [7:0] walk_bound = {3'd0, walk_free} + 8'd2;
-  wire [7:0] fold_floor = finish > walk_bound ? finish : walk_bound;
-  wire [7:0] fold_start = fold_floor > 8'd2 ? fold_floor : 8'd2;
-  wire [7:0] finish_known = cost_known ? fold_start + {5'd0, cost_captured} : finish;
+  wire [8:0] walk_bound = {4'd0, walk_free} + 9'd2;
+  wire [8:0] fold_floor = finish > walk_bound ? finish : walk_bound;
+  wire [8:0] fold_start = fold_floor > 9'd2 ? fold_floor : 9'd2;
+  wire [8:0] finish_known = cost_known ? fold_start + {6'd0, cost_captured} : finish;
   wire [4:0] walk_known = cost_known ? walk_free + {2'd0, cost_captured} : walk_free;
-  wire stalled = !write_ready_q;
-  wire [7:0] bound = finish_known + {7'd0, stalled};
+  wire stalled = write_stall_q;
+  wire [8:0] bound = finish_known + {8'd0, stalled};
   wire [1:0] undecided = {1'b0, beat_captured} + {1'b0, admit};
   wire single = cost_assumed <= 3'd1;
-  wire [8:0] bound_with_cost = {1'b0, bound} + {6'd0, cost_assumed};
-  wire [8:0] bound_filled = {1'b0, bound} + {6'd0, cost_assumed} + {5'd0, cost_assumed, 1'b0};
+  wire [9:0] bound_with_cost = {1'b0, bound} + {7'd0, cost_assumed};
+
+  // the staging buffer's fill in words: each beat adds its cost when folded,
+  // and a pass that makes no word and a word that leaves the buffer take one
+  // back, so that after a beat's walk only its words are counted
+  wire [8:0] fill_known = cost_known ? {1'b0, fill} + {6'd0, cost_captured} : {1'b0, fill};
+  wire [8:0] fill_filled = fill_known + {6'd0, cost_assumed} + {5'd0, cost_assumed, 1'b0};
+  wire empty_pass = pass_valid & !used_low & !used_high;
 
   reg pass_room;
   reg rule;
@@ -362,21 +370,21 @@ module gcu_return (
       default: pass_room = walk_known <= 5'd1;
     endcase
     if (stalled) begin
-      rule = bound_filled <= 9'd126 & (single | undecided == 2'd0);
+      rule = fill_filled <= 9'd126 & (single | undecided == 2'd0);
     end else if (single) begin
       case (undecided)
-        2'd0: rule = bound <= 8'd7;
-        2'd1: rule = bound <= 8'd6;
-        default: rule = bound <= 8'd5;
+        2'd0: rule = bound <= 9'd7;
+        2'd1: rule = bound <= 9'd6;
+        default: rule = bound <= 9'd5;
       endcase
     end else begin
-      rule = undecided == 2'd0 & (bound <= 8'd2 | cost_assumed <= 3'd3 & bound_with_cost <= 9'd8);
+      rule = undecided == 2'd0 & (bound <= 9'd2 | cost_assumed <= 3'd3 & bound_with_cost <= 10'd8);
     end
   end
 
   wire admit_next = pass_room & rule & !barrier_hold;
   wire plan_next = admit_next & zero_ready & !zero_plan & (!l1_seen | zero_wait[4]);
-  wire [7:0] finish_after = finish_known + {7'd0, stalled};
+  wire [8:0] finish_after = finish_known + {8'd0, stalled};
 
   always @(posedge clk) begin
     cost_base <= cost_value;
@@ -389,14 +397,16 @@ module gcu_return (
       zero_plan <= 1'b0;
       l1_rsp_ready <= 1'b0;
       cost_known <= 1'b0;
-      finish <= 8'd0;
+      finish <= 9'd0;
+      fill <= 8'd0;
       walk_free <= 5'd0;
     end else begin
       admit <= admit_next;
       zero_plan <= plan_next;
       l1_rsp_ready <= admit_next & !plan_next;
       cost_known <= beat_captured;
-      finish <= finish_after == 8'd0 ? 8'd0 : finish_after - 8'd1;
+      finish <= finish_after == 9'd0 ? 9'd0 : finish_after - 9'd1;
+      fill <= fill_known[7:0] - {7'd0, empty_pass} - {7'd0, buffer_pop};
       walk_free <= walk_known == 5'd0 ? 5'd0 : walk_known - 5'd1;
     end
   end

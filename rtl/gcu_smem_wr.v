@@ -16,7 +16,7 @@ module gcu_smem_wr (
   output reg [63:0] smem_wr_be,
   input smem_wr_ready,
 
-  output reg write_ready_q,
+  output reg write_stall_q,
 
   output reg written_valid,
   output reg [2:0] written_slot,
@@ -90,13 +90,15 @@ module gcu_smem_wr (
     if (reset) begin
       smem_wr_valid <= 1'b0;
       skid_valid <= 1'b0;
-      write_ready_q <= 1'b0;
+      write_stall_q <= 1'b0;
       written_valid <= 1'b0;
     end else begin
       if (output_free)
         smem_wr_valid <= skid_valid | in_valid;
       skid_valid <= !output_free & (skid_valid | in_valid);
-      write_ready_q <= smem_wr_ready;
+      // a stall is a presented word that the port did not take; a low ready
+      // with no word presented delays nothing
+      write_stall_q <= smem_wr_valid & !smem_wr_ready;
       written_valid <= smem_wr_valid & smem_wr_ready;
     end
   end

@@ -18,7 +18,8 @@ module gcu_stage_buf (
   output [11:0] out_address,
   output [3:0] out_chunks,
   output [2:0] out_slot,
-  input out_ready
+  input out_ready,
+  output out_pop
 );
 
   // pointers carry one extra bit to tell full from empty
@@ -86,6 +87,9 @@ module gcu_stage_buf (
       held_valid <= read_issue | (held_valid & !held_taken);
     end
   end
+
+  // a word leaves its entry when it is read or bypassed
+  assign out_pop = read_issue | bypass;
 
   // output, held word first
   assign out_valid = held_taken | bypass;
