@@ -116,10 +116,36 @@ Timing budgets
    * - threshold voltages
      - LVT unrestricted, SLVT at most 32% of cells
 
-Port delays count from the mean clock arrival at the registers. Every input is captured at its pin and
-every output leaves from a register, so a port path holds only the pin wire and a buffer. With 550 ps
-of external delay on L1, the port register has 1000 - 550 - 30 = 420 ps for the wire, the input buffer
-and its setup time, less the 5% derate.
+Port delays count from the mean clock arrival at the registers. Every output leaves from a register,
+and every input but the six that :doc:`interface` lists is captured at its pin, so those port paths
+hold only the pin wire and a buffer. With 550 ps of external delay on L1, the port register has
+1000 - 550 - 30 = 420 ps for the wire, the input buffer and its setup time, less the 5% derate.
+
+Five of the six inputs steer logic in the cycle in which they arrive. The four ready inputs reach
+their request registers and the counters and flags behind them, and ``l1_rsp_valid`` reaches the beat
+capture's clock gate and load enables. Each such path holds the pin wire, a few gates and the buffer
+tree of a wide load enable. It has the same budget, counted from its own port's input delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - input delay
+     - budget to a register, less the 5% derate
+   * - ``smem_rd_req_ready``, ``smem_wr_ready``
+     - 500 ps
+     - 1000 - 500 - 30 = 470 ps
+   * - ``l1_req_ready``, ``l1_rsp_valid``
+     - 550 ps
+     - 420 ps
+   * - ``bar_ready``
+     - 450 ps
+     - 520 ps
+
+Synthesis turns load enables of 8 or more flops into clock gates, so most of these paths end at a
+gate's enable. The gate is clocked earlier than its registers by its own delay, and such a path
+loses that delay as well. ``scan_en``, the sixth input, is held at
+0 in ``func`` and timed in ``shift`` (Clocking).
 
 Clocking
 --------
@@ -160,7 +186,7 @@ estimated on M5, and the clock check on sign-off's extraction in signoff-2.
      - 45 ps
      - 26 to 43 ps
      - 
-     - one gate for each cluster of at most 12 registers, a sink of a leaf like a register
+     - one gate for each group of about 12 registers within 40 um, a sink of a leaf like a register
    * - flop clock pin
      - 15 ps
      - 3 to 15 ps
@@ -184,8 +210,9 @@ The tree is built in these steps (``flow/cts.tcl``):
 
 #. The register files' clock pins are taken off the clock net, so that the tree builder does not give
    them a macro tree of their own.
-#. Each clock gate with more than 12 flops is copied, one copy for each group of at most 12 flops found
-   by k-means on their locations, and each copy is placed at its group's centre and sized for its load
+#. Each clock gate's flops are split into groups by k-means on their locations, one group for each 12
+   flops, and more groups while a group's bounding box is over 40 um in half-perimeter. A group's
+   size has no bound. Each group gets a copy of the gate, placed at its centre and sized for its load
    (``ICGx2`` to ``ICGx4``). No gate then needs a tree of its own, so no gated branch adds levels.
 #. The trunk buffer is placed 3 um inside the pin, and the trunk's net runs to the root.
 #. The tree builder builds the root net only, with the gates as sinks. Its own balancing of gated
@@ -809,6 +836,7 @@ RTL freeze
 
 The RTL was first frozen as of commit ``b319ed9``, which set ``WINDOW_LINES`` to 8 to bring the design
 nearest its planned size (see Sizing parameter). Release 1.1 changed it for power, for the reasons
-of runs/power-1.rst given above, and the RTL is frozen again as of commit ``15ca444``. A later RTL
-change needs a reason from a report, a review or a failing test, and the strip revision is built
-from this netlist.
+of runs/power-1.rst given above, as of commit ``15ca444``. Release 1.2 mended the admission bound
+for two failing tests (:doc:`return_path`, Admission), and the RTL is frozen again as of commit
+``fa583dd``. A later RTL change needs a reason from a report, a review or a failing test, and the
+strip revision is built from this netlist.

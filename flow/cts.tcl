@@ -29,15 +29,18 @@ foreach inst [$block getInsts] {
 utl::info FLW 50 "clock pins of [dict size $macro_clock_pins] register files held off the tree"
 
 # clock gates at the leaf level
-# Each clock gate drives one leaf cluster and nothing below it adds a level. A gate with more
-# registers than a leaf holds is copied, one copy for each group of at most 24 registers, found
-# by a few rounds of k-means on the register locations, and each copy is placed at its group's
-# centre and sized for its load. The gates are LVT and the rest of the tree SLVT: the whole tree
-# in LVT arrived about 50 ps later, and LVT leaf buffers spread the leaves' arrivals so that the
-# strip needed twice the balance buffers (cts-s5). On the clock tree stage of commit 15ca444,
-# gates in LVT took the clock network from 9.28 to 8.15 mW at TT on the workload, with the latest
-# register clock 2 ps later (cts-vt, estimated parasitics).
+# Each clock gate drives one leaf cluster and nothing below it adds a level. A gate's registers
+# are split by a few rounds of k-means on their locations, into one group for each 12 registers
+# and into more groups while a group's box measures over 40 um in half-perimeter, and a group's
+# size has no bound. Each group that holds registers gets a copy of the gate, placed at its centre
+# and sized for its load. The spread limit is there because an 8-register gate whose registers lay
+# 60 um apart missed the clock slew limit after routing (signoff-s5). The gates are LVT and the
+# rest of the tree SLVT: the whole tree in LVT arrived about 50 ps later, and LVT leaf buffers
+# spread the leaves' arrivals so that the strip needed twice the balance buffers (cts-s5). On the
+# clock tree stage of commit 15ca444, gates in LVT took the clock network from 9.28 to 8.15 mW at
+# TT on the workload, with the latest register clock 2 ps later (cts-vt, estimated parasitics).
 set leaf_size 12
+set leaf_span [expr {40 * [$block getDbUnitsPerMicron]}]
 proc gate_master {sinks} {
   if {$sinks <= 8} {
     return ICGx2_ASAP7_75t_L
@@ -84,6 +87,18 @@ proc cluster_centres {points count} {
   return [list $centres $groups]
 }
 
+proc widest_span {groups} {
+  set widest 0
+  foreach group $groups {
+    if {![llength $group]} continue
+    set xs [lsort -integer [lmap point $group {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $group {lindex $point 1}]]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set widest [expr {max($widest, $span)}]
+  }
+  return $widest
+}
+
 set clones 0
 set gates {}
 foreach gate [$block getInsts] {
@@ -100,12 +115,25 @@ foreach gate $gates {
       lappend points [list $x $y $iterm]
     }
   }
-  set count [expr {([llength $points] + $leaf_size - 1) / $leaf_size}]
+  set count [expr {max(1, ([llength $points] + $leaf_size - 1) / $leaf_size)}]
+  lassign [cluster_centres $points $count] centres groups
+  while {$count < [llength $points] && [widest_span $groups] > $leaf_span} {
+    incr count
+    lassign [cluster_centres $points $count] centres groups
+  }
+  set kept {}
+  foreach centre $centres group $groups {
+    if {[llength $group]} {
+      lappend kept $centre $group
+    }
+  }
+  set centres [lmap {centre group} $kept {set centre}]
+  set groups [lmap {centre group} $kept {set group}]
+  set count [llength $groups]
   if {$count <= 1} {
     $gate swapMaster [[ord::get_db] findMaster [gate_master [llength $points]]]
     continue
   }
-  lassign [cluster_centres $points $count] centres groups
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $centres $i] cx cy
     set master [[ord::get_db] findMaster [gate_master [llength [lindex $groups $i]]]]
