@@ -112,8 +112,9 @@ flow run that covers it. :doc:`verification` gives the runs and their results.
      - After a long write stall, admission that resumed at one beat a cycle kept the words buffered
        during the stall in front of every later beat, about 100 cycles after its transfer.
      - high
-     - The rule binds every beat with ``smem_wr_ready`` at 1 from four edges before its transfer to
-       edge 9. After a stall, admission holds off until the buffered words leave room for it.
+     - The rule binds every beat with no write stalled at edge -2 and from edge 0 to edge 9 around
+       its transfer at edge 0. After a stall, admission holds off until the buffered words
+       leave room for it.
      - ``split_stall`` (every beat checked, none exempted while the buffer drains)
 
 The clock insertion estimate (about 300 to 330 ps against 350 ps) and the IR drop, which depends on

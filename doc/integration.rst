@@ -300,8 +300,11 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the block's supply pins, on M9 straps over the whole block. The top connects to
-them from its own M9 mesh or from the bumps. The block's share of the static drop is at most 2% of the
-supply on each rail, fed over its M9 pins, and the top's own share adds to it.
+them from its own M9 mesh or from the bumps. The static drops of the block and the SM top add, so the
+specification's 2% of the supply on each rail is shared between them. The block's share is its own
+drop from its M9 pins on the worse rail, which :doc:`plan` (Power grid) counts as a share of the 2%
+and the table under Revisions gives for each revision. The SM top's drop to the block's M9 pins must
+fit in the rest of the 2%.
 
 Reset and scan
 --------------

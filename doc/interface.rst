@@ -8,11 +8,35 @@ credit-based command link, data arrives as 64-byte L1 response beats, and the un
 
 Every port is synchronous to ``clk``. Every output leaves from a register, ``l1_rsp_ready`` included,
 which is a registered admission decision. Every input is captured in a register at its pin, except the
-ready inputs of the unit's own requests (``smem_rd_req_ready``, ``smem_wr_ready``, ``l1_req_ready`` and
-``bar_ready``), which steer the output registers directly so that a request can move in every cycle.
-All handshakes are valid/ready: a transfer happens at a rising edge of
-``clk`` at which both are 1. A sender holds valid and its payload stable until the transfer, and valid
-never waits for ready.
+inputs below, which steer logic in the cycle in which they arrive. The ready inputs of the unit's own
+requests do so because a registered ready would leave valid at 1 for a cycle after the transfer.
+:doc:`plan` budgets these paths from the pins (Timing budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - input
+     - logic that it reaches directly
+   * - ``smem_rd_req_ready``
+     - the index read request register, and the index fetcher's address, row and queue counters
+   * - ``smem_wr_ready``
+     - the write port's output register, its clock gate and the skid's valid bit, and, with
+       ``smem_wr_valid``, the registered stall flag that admission reads and the registered transfer
+       flag that the barrier counts
+   * - ``l1_req_ready``
+     - the L1 request register, the shift of the four-entry L1 request queue, and the coalescer's
+       request credits
+   * - ``l1_rsp_valid``
+     - with ``l1_rsp_ready``, the beat capture registers, their clock gate and the beat's valid flags
+   * - ``bar_ready``
+     - the post's valid register and the flag that completes a descriptor at its last post
+   * - ``scan_en``
+     - the test enable of every clock gate and the scan enable of every register (0 in functional
+       mode)
+
+All handshakes are valid/ready: a transfer happens at a rising edge of ``clk`` at which both are 1. A
+sender holds valid and its payload stable until the transfer, and valid never waits for ready.
 
 Ports
 -----
@@ -140,7 +164,7 @@ Ports
    * - ``bar_err``
      - out
      - 1
-     - an L1 error hit bytes counted for this barrier
+     - an L1 error hit bytes of the descriptor (see Barrier posts)
    * - ``bar_ready``
      - in
      - 1
@@ -256,9 +280,10 @@ A descriptor with ``row_count`` 0 completes without traffic and posts nothing.
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-Bits [5:4] of a ``CONFIG`` flit select what it writes. A configuration packet is applied when it leaves
-the descriptor queue, so it never changes a queued descriptor, and every value that a descriptor takes
-from the configuration is copied into the descriptor's context when the descriptor leaves the queue.
+Bits [5:4] of a ``CONFIG`` flit select what it writes, and bits outside the fields of the select are
+ignored. A configuration packet is applied when it leaves the descriptor queue, so it never changes a
+queued descriptor, and every value that a descriptor takes from the configuration is copied into the
+descriptor's context when the descriptor leaves the queue.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +309,8 @@ Transfer
 --------
 
 For row r of a descriptor (r = 0 to ``row_count`` - 1), the unit reads index i(r), the 32-bit
-little-endian word at shared-memory byte address 16 x ``index_addr`` + 4r. It reads the list 16 bytes
-at a time and ignores indices past ``row_count``.
+little-endian word at shared-memory byte address (16 x ``index_addr`` + 4r) modulo 2\ :sup:`18`. It
+reads the list 16 bytes at a time and ignores indices past ``row_count``.
 
 With W = 16 x ``width`` bytes, P = 16 x ``pitch`` and the stride S taken as the descriptor selects, row
 r copies W bytes. Byte j of the row (0 <= j < W) has
@@ -309,18 +334,25 @@ The unit requests whole 128-byte lines. Each request is answered by exactly two 
 half, in either order, interleaved with beats of other tags, each at least one cycle after the request's
 transfer. The unit does not reuse a tag until both beats of its request have been accepted. The L1 holds
 a beat on its pins until ``l1_rsp_ready`` takes it. A beat with ``l1_rsp_err`` carries no data: the
-bytes that it would have supplied are written as zeros and counted, and the next post of every
-descriptor that used it has ``bar_err`` set, when that descriptor's ``error_report_enable`` is 1.
+bytes that it would have supplied are written as zeros and counted, and ``bar_err`` reports them
+(Barrier posts).
 
-A row whose index is out of bounds makes no L1 request.
+A row whose index is out of bounds makes no L1 request. A line that holds only bytes at or past
+``row_valid`` is still requested.
 
 The rows of one descriptor that fall into one line while the line's request is open are served by that
 one request, when the descriptor's ``coalesce_enable`` is 1. A line's request is open from its issue
-until the edge after its first beat is accepted, or until the coalescing window of ``WINDOW_LINES``
-lines (16) replaces it. At most four row segments share a request, and at most four shared-memory writes
-come from each half. A segment that would pass either limit is requested again. A merge that would raise the cost
-that admission has counted with can be held back for a few cycles, and if its line closes meanwhile it
-is requested again. These are the only cases in which a line still open is fetched twice. Rows of different descriptors never share a request.
+until the edge after its first beat is accepted, or until ``WINDOW_LINES`` (8) later segments have taken
+new entries in the window since its line took its entry (a leader that passes a cap keeps its line's
+entry). A segment takes a new entry when no entry holds its line for its descriptor and the descriptor's
+``coalesce_enable`` is 1. At most four row segments share a request, and at most four shared-memory
+writes come from each half. A segment that would pass either cap is requested again. A merge that would
+raise the cost that admission has counted with can be held back for a few cycles, and if its line closes
+meanwhile it is requested again. These are the only cases in which a line still open is fetched twice.
+The caps are applied in the order in which the coalescer takes the segments. A merge held back for
+admission can be overtaken by the segments behind it, which then fill or pass the caps first, so a line
+can take more requests than packing its segments in row order would give. Rows of different descriptors
+never share a request.
 
 Index reads
 -----------
@@ -331,20 +363,25 @@ cycle after each request's transfer, and the unit always accepts a response.
 Shared-memory writes
 --------------------
 
-Each write carries one 64-byte word. The order of writes is free, and writes of different rows or
-descriptors to the same bytes land in an unspecified order. The testbench keeps destinations apart.
+Each write carries one 64-byte word and has at least one byte enable set. The order of writes is free,
+and writes of different rows or descriptors to the same bytes land in an unspecified order. The
+testbench keeps destinations apart. Index reads are not ordered against writes, so indices that a
+descriptor in flight writes over are unspecified.
 
-While ``smem_wr_ready`` is 1 at edge -2 and from edge 0 to edge 9 around a beat's transfer at edge 0,
-every write that carries bytes of that beat has ``smem_wr_valid`` at 1 from edge 8 at the latest, so its
-transfer happens at edge 9 at the latest. This is the 8-cycle rule. Edge -2 is in the window because
-admission is registered and sees ``smem_wr_ready`` through the input register, so a beat taken just
-after a stall at edge -2 was admitted under the stall's rule. A stall at edge -1 alone does not release
-the beat from the rule, since admission keeps one edge for it. Admission (``l1_rsp_ready``) keeps the
-rule for every mix of merged, split and aligned traffic. While ``smem_wr_ready`` is 0 the staging
-buffer takes words until fewer than 3c + 2 of its 128 entries are free, where c is the highest
-outstanding cost, and only then does admission stop. When the stall ends, admission
-holds off new beats until the words buffered during the stall have drained far enough for the rule to
-hold again.
+A write stalls at an edge at which ``smem_wr_valid`` is 1 and ``smem_wr_ready`` is 0. A
+``smem_wr_ready`` at 0 with no write presented is no stall. While no write stalls at edge -2 or from
+edge 0 to edge 9 around a beat's transfer at edge 0, every write that carries bytes of that beat has
+``smem_wr_valid`` at 1 from edge 8 at the latest, so its transfer happens at edge 9 at the latest. The
+zeros of the beat's segments past ``row_valid`` count as bytes of that beat. This is the 8-cycle rule.
+Edge -2 is in the window because admission is registered and sees a stall through a registered flag,
+so a beat taken just after a stall at edge -2 was admitted under the stall's rule. A stall at edge -1
+alone does not release the beat from the rule, since admission keeps one edge for it. Admission
+(``l1_rsp_ready``) keeps the rule for every mix of merged, split and aligned traffic. While writes
+stall, the staging buffer takes words until fewer than 3c + 2 of its 128 entries are free, and only
+then does admission stop. Here c is the highest cost of a half whose beat has not been accepted, and a
+half's cost is the number of writes it makes plus 1 when the first row of its request has no bytes in
+that half (1 to 5). When the stall ends, admission holds off new beats until the words buffered during
+the stall have drained far enough for the rule to hold again.
 
 With aligned traffic (rows of 128 bytes at 128-byte aligned sources and destinations, ``smem_wr_ready``
 at 1 and one L1 beat offered in every cycle), the unit accepts one beat in every cycle, and a group of
@@ -357,8 +394,16 @@ The unit counts the bytes whose write transfer has completed, for each descripto
 them to the descriptor's ``bar_addr``. A post carries all the bytes counted for one descriptor since its
 last post, at most 65,535. Posts of one descriptor come in order, posts of different descriptors in any
 order, and two descriptors with the same barrier post separately. No byte is posted before its write
-transfer. While ``bar_ready`` is 0, counts grow, and the unit stops accepting L1 beats while any count
-is 32,768 bytes or more, so a count never overflows.
+transfer.
+
+When a beat with ``l1_rsp_err`` would have supplied bytes of a descriptor whose ``error_report_enable``
+is 1, ``bar_err`` is 1 on a post of that descriptor that is presented after the beat is accepted and no
+later than the post that carries the first of the beat's zeros. Later posts with more of its zeros may
+have ``bar_err`` at 0. A descriptor that takes no such beat, or whose ``error_report_enable`` is 0, has
+``bar_err`` at 0 on every post.
+
+While ``bar_ready`` is 0, counts grow, and the unit stops accepting L1 beats while any count is 32,768
+bytes or more, so a count never overflows.
 
 Outcomes where requests meet
 ----------------------------
@@ -390,7 +435,7 @@ Outcomes where requests meet
    * - posts of two descriptors with one barrier address
      - separate posts, in any order
    * - ``l1_rsp_err`` on one half
-     - that half's bytes are zeros, counted, and ``bar_err`` is set on the descriptor's next post
+     - that half's bytes are zeros, counted, and reported with ``bar_err`` (Barrier posts)
 
 Reset
 -----
@@ -405,7 +450,8 @@ a flit in the cycle after it receives that credit.
 A reset discards everything: queued packets, the configuration (back to its reset values), descriptors
 in flight, outstanding index and L1 requests, buffered data and counts not yet posted. The SM resets the
 command sender, shared memory and the L1 interface with the same ``rst_n``, so no response to a request
-made before reset arrives after it.
+made before reset arrives after it. A transfer at the first, second or third edge after ``rst_n`` falls
+is discarded with everything else.
 
 Scan
 ----
