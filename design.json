@@ -55,12 +55,12 @@
       "+test=bounds",
       "+test=merge",
       "+test=close_race",
-      "+test=split_stall",
+      "+test=split_stall +then=stall_fill",
       "+test=config",
       "+test=index",
       "+test=errors",
       "+test=reset",
-      "+test=zero_starve"
+      "+test=zero_starve +then=write_ready_follows"
     ]
   },
   "spec": "doc/interface.rst",

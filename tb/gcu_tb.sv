@@ -6,10 +6,10 @@ module gcu_tb;
   // outputs are checked at 0 from this sampled edge after rst_n falls
   localparam int QUIET_EDGE = 4;
   localparam int LATENCY_EDGES = 9;
-  // admission sees smem_wr_ready through a register, so the 8-cycle rule is checked only for beats
-  // that also had smem_wr_ready at 1 at this edge before their transfer. The edge between it and
+  // admission sees a stall through a register, so the 8-cycle rule is checked only for beats
+  // that also had no write stalled at this edge before their transfer. The edge between it and
   // the transfer may stall, since the admission bound keeps one edge for that stall.
-  localparam int READY_LEAD = 2;
+  localparam int STALL_LEAD = 2;
   localparam longint COUNT_LIMIT = 32768;
   localparam int COUNT_SLACK = 8;
   localparam int LIST_LOW = 32'h00100;
@@ -132,6 +132,7 @@ module gcu_tb;
     .smem_rd_req_ready (smem_rd_req_ready),
     .smem_rd_rsp_valid (smem_rd_rsp_valid),
     .smem_rd_rsp_data  (smem_rd_rsp_data),
+    .smem_wr_valid     (smem_wr_valid),
     .smem_wr_ready     (smem_wr_ready)
   );
 
@@ -140,6 +141,7 @@ module gcu_tb;
   int window_lines;
   longint unsigned prng;
   string test_name;
+  string then_name;
   int failures;
   bit corrupt;
 
@@ -182,7 +184,11 @@ module gcu_tb;
   longint writes_done;
   int row_bytes [longint];
   longint row_done [longint];
+  // running counts of stalled edges and of edges with smem_wr_ready at 0
+  int stalls [$];
   int ready_lows [$];
+  // beats seen by the 8-cycle check by edge, 1 once held to the rule
+  bit beat_held [longint];
   longint prefix_base;
 
   // l1 requests and beats
@@ -208,7 +214,7 @@ module gcu_tb;
   bit admission_known;
   bit admission_next;
   bit [1:0] beats_seen;
-  bit ready_seen;
+  bit stall_seen;
   longint admission_refusals;
 
   // zero beats in the L1's gaps
@@ -312,7 +318,9 @@ module gcu_tb;
     row_bytes.delete();
     row_done.delete();
     described.delete();
+    stalls.delete();
     ready_lows.delete();
+    beat_held.delete();
     prefix_base = cycle;
     for (int t = 0; t < 256; t++) begin
       tag_busy[t] = 1'b0;
@@ -336,17 +344,20 @@ module gcu_tb;
     tile_next = TILE_LOW;
   endfunction
 
-  // edges with smem_wr_ready at 0 from first to last, counting those before the last reset as low
-  function automatic int ready_low_edges(longint first, longint last);
+  // edges from first to last at which a write stalled (smem_wr_valid 1, smem_wr_ready 0), or with
+  // ready_level those with smem_wr_ready at 0 alone. An edge before the last reset counts as one.
+  function automatic int stall_edges(longint first, longint last, bit ready_level = 1'b0);
     longint low;
     longint high;
     low = first - prefix_base;
     high = last - prefix_base;
     if (low < 0)
       return 1;
-    if (high >= ready_lows.size())
-      high = ready_lows.size() - 1;
-    return ready_lows[high] - (low > 0 ? ready_lows[low - 1] : 0);
+    if (high >= stalls.size())
+      high = stalls.size() - 1;
+    if (ready_level)
+      return ready_lows[high] - (low > 0 ? ready_lows[low - 1] : 0);
+    return stalls[high] - (low > 0 ? stalls[low - 1] : 0);
   endfunction
 
   // a write at this edge carries bytes of a beat of this line half accepted after `after`
@@ -368,13 +379,18 @@ module gcu_tb;
         continue;
       candidate = 1'b1;
       latest = beat_times[key][i];
-      if (ready_low_edges(beat_times[key][i] - READY_LEAD, beat_times[key][i] - READY_LEAD) != 0
-          || ready_low_edges(beat_times[key][i], beat_times[key][i] + LATENCY_EDGES) != 0)
+      if (stall_edges(beat_times[key][i] - STALL_LEAD, beat_times[key][i] - STALL_LEAD) != 0
+          || stall_edges(beat_times[key][i], beat_times[key][i] + LATENCY_EDGES) != 0) begin
         met = 1'b1;
-      else if (cycle <= beat_times[key][i] + LATENCY_EDGES) begin
+        if (!beat_held.exists(beat_times[key][i]))
+          beat_held[beat_times[key][i]] = 1'b0;
+        continue;
+      end
+      beat_held[beat_times[key][i]] = 1'b1;
+      if (cycle <= beat_times[key][i] + LATENCY_EDGES) begin
         met = 1'b1;
         bound = 1'b1;
-        if (ready_low_edges(beat_times[key][i] - 1, beat_times[key][i] - 1) != 0)
+        if (stall_edges(beat_times[key][i] - 1, beat_times[key][i] - 1) != 0)
           kept = 1'b1;
       end
     end
@@ -383,7 +399,7 @@ module gcu_tb;
     if (bound && kept)
       kept_edge_checks++;
     if (candidate && !met)
-      fail($sformatf("8-cycle rule: write to word %h carries line %h half %0d, whose beat was accepted at edge %0d with smem_wr_ready at 1 two edges before it and from it on",
+      fail($sformatf("8-cycle rule: write to word %h carries line %h half %0d, whose beat was accepted at edge %0d with no write stalled two edges before it or from it on",
                      smem_wr_addr, key >> 1, key[0], latest));
   endfunction
 
@@ -555,6 +571,7 @@ module gcu_tb;
       live = 1'b1;
       first_credit_edge = cycle;
       credit_run = 0;
+      stalls.delete();
       ready_lows.delete();
       prefix_base = cycle;
       if (!rst_n || high_edges < 4 || high_edges > 5)
@@ -597,7 +614,8 @@ module gcu_tb;
       fail($sformatf("%0d index reads outstanding", reads_outstanding));
 
     // shared-memory writes
-    ready_lows.push_back((ready_lows.size() > 0 ? ready_lows[$] : 0) + (smem_wr_ready ? 0 : 1));
+    stalls.push_back((stalls.size() > 0 ? stalls[$] : 0) + int'(smem_wr_valid && !smem_wr_ready));
+    ready_lows.push_back((ready_lows.size() > 0 ? ready_lows[$] : 0) + int'(!smem_wr_ready));
     if (hold_write && (!smem_wr_valid || {smem_wr_addr, smem_wr_data, smem_wr_be} != held_write))
       fail("smem_wr changed before it was accepted");
     hold_write = smem_wr_valid && !smem_wr_ready;
@@ -633,13 +651,13 @@ module gcu_tb;
       if (admission_known && l1_rsp_ready != admission_next)
         fail($sformatf("admission: l1_rsp_ready %b, the decision table gives %b (bound %0d, undecided beats %0d)",
                        l1_rsp_ready, admission_next, admission.bound, admission.undecided));
-      admission_next = admission.decide(beats_seen[1], beats_seen[0], l1_rsp_ready, !ready_seen);
+      admission_next = admission.decide(beats_seen[1], beats_seen[0], l1_rsp_ready, stall_seen);
       admission_known = 1'b1;
       if (!admission_next)
         admission_refusals++;
     end
     beats_seen = {beats_seen[0], l1_rsp_valid && l1_rsp_ready};
-    ready_seen = smem_wr_ready;
+    stall_seen = smem_wr_valid && !smem_wr_ready;
 
     // barrier posts
     if (hold_post && (!bar_valid || {bar_addr, bar_bytes, bar_err} != held_post))
@@ -1130,7 +1148,7 @@ module gcu_tb;
       fail($sformatf("%s: %0d tags still busy", what, busy_tags));
     $display("%s: %0d descriptors, %0d bytes, %0d writes, %0d line requests, %0d beats, %0d barriers checked",
              what, model.descriptors.size(), written, writes_done, requests_sent, beats_accepted, model.bar_total.size());
-    $display("%s: %0d line halves of writes held to the 8-cycle rule, %0d of them with smem_wr_ready at 0 at the edge before the beat",
+    $display("%s: %0d line halves of writes held to the 8-cycle rule, %0d of them with a write stalled at the edge before the beat",
              what, latency_checks, kept_edge_checks);
     if (zero_posts != 0)
       $display("  note: %0d posts carried 0 bytes", zero_posts);
@@ -2168,6 +2186,296 @@ module gcu_tb;
     check_all("zero_starve");
   endtask
 
+  // writes at the port, each with the line half that supplied its first byte
+  longint port_write_edges [$];
+  longint unsigned port_write_keys [$];
+
+  // a write that transfers at the coming edge
+  function automatic void note_write();
+    longint unsigned key;
+    if (!live || !smem_wr_valid || !smem_wr_ready)
+      return;
+    key = NO_SOURCE;
+    for (int k = 0; k < 64 && key == NO_SOURCE; k++)
+      if (smem_wr_be[k])
+        key = model.source_half(64 * int'(smem_wr_addr) + k);
+    port_write_edges.push_back(cycle + 1);
+    port_write_keys.push_back(key);
+  endfunction
+
+  function automatic longint port_events();
+    longint total;
+    total = flits_sent + requests_sent + beats_accepted + writes_done;
+    foreach (bar_posts[bar])
+      total += bar_posts[bar];
+    return total;
+  endfunction
+
+  // the copy completes, or the test fails once the ports have been still for `still_limit` cycles
+  task automatic settle(string what, int still_limit, int limit, output bit done);
+    longint seen;
+    longint still_since;
+    longint posted;
+    longint expected;
+    int quiet_cycles;
+    int waited;
+    done = 1'b0;
+    seen = -1;
+    still_since = cycle;
+    quiet_cycles = 0;
+    waited = 0;
+    while (quiet_cycles < 16) begin
+      @(negedge clk);
+      note_write();
+      waited++;
+      if (port_events() != seen) begin
+        seen = port_events();
+        still_since = cycle;
+      end
+      quiet_cycles = idle() ? quiet_cycles + 1 : 0;
+      if (cycle - still_since >= still_limit || waited > limit) begin
+        posted = 0;
+        expected = 0;
+        foreach (model.bar_total[bar]) begin
+          expected += model.bar_total[bar];
+          posted += bar_posted[bar];
+        end
+        fail($sformatf("%s: time-out after %0d cycles, %0d of them without a flit, request, beat, write or post, with %0d of %0d bytes posted (%0d beats, %0d writes, %0d beats waiting in the L1, l1_rsp_valid %b l1_rsp_ready %b smem_wr_valid %b)",
+                       what, waited, cycle - still_since, posted, expected, beats_accepted, writes_done,
+                       u_l1.pending.size() + int'(u_l1.showing), l1_rsp_valid, l1_rsp_ready, smem_wr_valid));
+        return;
+      end
+    end
+    done = 1'b1;
+  endtask
+
+  task automatic restart();
+    reset_pulse(8);
+    wait (live);
+    @(negedge clk);
+  endtask
+
+  function automatic void follow_ports();
+    calm();
+    u_smem.write_follows = 1'b1;
+    u_l1.in_order = 1'b0;
+    u_l1.latency_min = 1;
+    u_l1.latency_max = 12;
+  endfunction
+
+  // with no write stalled, every beat whose bytes were written is held to the 8-cycle rule
+  function automatic void check_all_held(string what, longint start, longint accepted);
+    int held;
+    int exempt;
+    held = 0;
+    exempt = 0;
+    foreach (beat_held[beat])
+      if (beat >= start) begin
+        if (beat_held[beat])
+          held++;
+        else
+          exempt++;
+      end
+    $display("%s: %0d of %0d beats accepted held to the 8-cycle rule, %0d writes stalled", what, held,
+             accepted, stall_edges(start, cycle));
+    if (stall_edges(start, cycle) != 0)
+      fail($sformatf("%s: %0d writes stalled with smem_wr_ready following smem_wr_valid", what,
+                     stall_edges(start, cycle)));
+    if (exempt != 0)
+      fail($sformatf("%s: %0d beats left out of the 8-cycle rule with no write stalled", what, exempt));
+    if (held == 0)
+      fail($sformatf("%s: no beat held to the 8-cycle rule", what));
+  endfunction
+
+  task automatic test_write_ready_follows();
+    fields_t f;
+    int unsigned values [$];
+    longint start;
+    longint accepted;
+    bit done;
+
+    // 64-byte rows, each at the start of its own line
+    follow_ports();
+    start = cycle;
+    accepted = beats_accepted;
+    push(enable_flit(1'b1, 1'b1));
+    distinct_list(300, 100000, values);
+    f = plain(300, 4, 128);
+    f.pitch = 128;
+    void'(place(f, values, 0));
+    send(f);
+    settle("write_ready_follows, 64-byte rows", 1000, 20000, done);
+    if (done) begin
+      check_all("write_ready_follows, 64-byte rows");
+      check_all_held("write_ready_follows, 64-byte rows", start, beats_accepted - accepted);
+    end
+
+    // 128-byte rows at a 240-byte stride, so that neighbouring rows share lines
+    restart();
+    follow_ports();
+    start = cycle;
+    accepted = beats_accepted;
+    push(enable_flit(1'b1, 1'b1));
+    count_list(132, 0, 1, values);
+    f = plain(132, 8, 240);
+    f.src_base = 64'h0000_0012_3456_7800;
+    f.pitch = 128;
+    f.tile_base = 32'h29a70;
+    f.index_address = place_list(values);
+    send(f);
+    settle("write_ready_follows, rows sharing lines", 1000, 20000, done);
+    if (done) begin
+      check_all("write_ready_follows, rows sharing lines");
+      check_all_held("write_ready_follows, rows sharing lines", start, beats_accepted - accepted);
+    end
+
+    // halves of three and four writes, held back and then offered together to an idle port
+    restart();
+    follow_ports();
+    start = cycle;
+    accepted = beats_accepted;
+    push(enable_flit(1'b1, 1'b1));
+    u_l1.hold = 1'b1;
+    values.delete();
+    for (int r = 0; r < 128; r++)
+      values.push_back(4 * (r / 4) + (r % 4));
+    f = plain(128, 2, 32);
+    f.pitch = 64;
+    void'(place(f, values, 48));
+    send(f);
+    values.delete();
+    for (int r = 0; r < 96; r++)
+      values.push_back(8 * (r / 4) + ((r % 4) == 3 ? 4 : (r % 4)));
+    f = plain(96, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 48));
+    send(f);
+    wait_requests(32, 4000, "write_ready_follows, heavy halves");
+    u_l1.hold = 1'b0;
+    settle("write_ready_follows, heavy halves", 1000, 20000, done);
+    if (done) begin
+      check_all("write_ready_follows, heavy halves");
+      check_all_held("write_ready_follows, heavy halves", start, beats_accepted - accepted);
+    end
+    u_smem.write_follows = 1'b0;
+  endtask
+
+  // Admission may stop only once fewer than 3c + 2 of the 128 staging entries are free, so at
+  // least 127 - 3c words stay buffered through a long stall. Two fewer are allowed, since
+  // admission sees a stall through a register and beats in flight land after its decision.
+  task automatic fill_stall(string what, int cost, fields_t f, int unsigned values [$], int offset);
+    longint start;
+    longint requests;
+    longint checks;
+    longint first_low;
+    longint last_low;
+    longint beat;
+    longint unsigned key;
+    int held;
+    int taken;
+    int bound;
+    bit done;
+    calm();
+    u_l1.latency_min = 3;
+    u_l1.latency_max = 3;
+    port_write_edges.delete();
+    port_write_keys.delete();
+    requests = requests_sent;
+    void'(place(f, values, offset));
+    send(f);
+
+    // smem_wr_ready low for 500 cycles from the 60th beat
+    start = beats_accepted;
+    while (beats_accepted - start < 60) begin
+      @(negedge clk);
+      note_write();
+      if (cycle > RUN_CYCLES - 1000) begin
+        report_hang(what);
+        finish_run();
+      end
+    end
+    start = cycle;
+    u_smem.write_low_cycles = 500;
+    checks = latency_checks;
+    settle(what, 1000, 8000, done);
+    if (!done) begin
+      restart();
+      return;
+    end
+
+    first_low = -1;
+    last_low = -1;
+    for (longint e = start; e <= cycle; e++)
+      if (stall_edges(e, e, 1'b1) != 0) begin
+        if (first_low < 0)
+          first_low = e;
+        last_low = e;
+      end
+    if (first_low < 0 || last_low - first_low != 499)
+      fail($sformatf("%s: bench stimulus: smem_wr_ready low from edge %0d to %0d, expected 500 edges", what,
+                     first_low, last_low));
+
+    // words written after the stall from beats taken before its end
+    held = 0;
+    taken = 0;
+    foreach (port_write_edges[w]) begin
+      key = port_write_keys[w];
+      if (port_write_edges[w] <= last_low || key == NO_SOURCE || !beat_times.exists(key))
+        continue;
+      beat = -1;
+      foreach (beat_times[key][i])
+        if (beat_times[key][i] < port_write_edges[w])
+          beat = beat_times[key][i];
+      if (beat < 0 || beat > last_low)
+        continue;
+      held++;
+      if (beat >= first_low)
+        taken++;
+    end
+    bound = 127 - 3 * cost - 2;
+    $display("%s: c %0d, %0d words held through the stall, %0d of them from beats taken during it, at least %0d expected; %0d line requests",
+             what, cost, held, taken, bound, requests_sent - requests);
+    if (held < bound)
+      fail($sformatf("%s: %0d words held through the stall, at least %0d expected, since admission may stop only once fewer than %0d of the 128 staging entries are free (c = %0d)",
+                     what, held, bound, 3 * cost + 2, cost));
+    if (latency_checks == checks)
+      fail($sformatf("%s: no line half held to the 8-cycle rule after the stall", what));
+  endtask
+
+  task automatic test_stall_fill();
+    fields_t f;
+    int unsigned values [$];
+    int unsigned lines [$];
+
+    // 64-byte rows, each at the start of its own line, so a half 0 makes one word and a half 1 none
+    distinct_list(400, 100000, values);
+    f = plain(400, 4, 128);
+    f.pitch = 64;
+    fill_stall("stall_fill, 64-byte rows", 1, f, values, 0);
+
+    // 128-byte rows 32 bytes into a word, two words from each half
+    distinct_list(200, 100000, values);
+    f = plain(200, 8, 128);
+    f.pitch = 128;
+    fill_stall("stall_fill, 128-byte rows at offset 32", 2, f, values, 32);
+
+    // 32-byte rows, four to a line and two to each half. A row that starts 48 bytes into a word
+    // makes two words and any other row one, so at a pitch of 96 bytes every half makes three
+    // words and at 64 bytes four.
+    for (int cost = 3; cost <= 4; cost++) begin
+      distinct_list(100, 100000, lines);
+      values.delete();
+      foreach (lines[k])
+        for (int row = 0; row < 4; row++)
+          values.push_back(4 * lines[k] + row);
+      f = plain(400, 2, 32);
+      f.pitch = cost == 3 ? 96 : 64;
+      fill_stall($sformatf("stall_fill, 32-byte rows at pitch %0d and offset 48", f.pitch), cost, f, values, 48);
+    end
+
+    check_all("stall_fill");
+  endtask
+
   initial begin
     int seed;
     rst_n = 1'b0;
@@ -2200,7 +2508,7 @@ module gcu_tb;
     check_admission = 1'b0;
     admission_known = 1'b0;
     beats_seen = 2'b00;
-    ready_seen = 1'b0;
+    stall_seen = 1'b0;
     admission_refusals = 0;
     gap_refusals = 0;
     window_lines = design_window_lines();
@@ -2226,7 +2534,18 @@ module gcu_tb;
       finish_run();
     end
     power_up();
-    case (test_name)
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      restart();
+      $display("test %s follows after a reset", then_name);
+      test_name = {test_name, "+", then_name};
+      run_test(then_name);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "random": test_random();
       "bounds": test_bounds();
@@ -2238,9 +2557,10 @@ module gcu_tb;
       "errors": test_errors();
       "reset": test_reset();
       "zero_starve": test_zero_starve();
-      default: fail($sformatf("unknown test %s", test_name));
+      "write_ready_follows": test_write_ready_follows();
+      "stall_fill": test_stall_fill();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

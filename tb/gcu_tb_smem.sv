@@ -6,6 +6,7 @@ module gcu_tb_smem (
   output logic         smem_rd_req_ready,
   output logic         smem_rd_rsp_valid,
   output logic [127:0] smem_rd_rsp_data,
+  input  logic         smem_wr_valid,
   output logic         smem_wr_ready
 );
   import gcu_ref::*;
@@ -23,6 +24,7 @@ module gcu_tb_smem (
   int write_burst_max;
   int write_low_cycles;
   bit write_hold_low;
+  bit write_follows;
   longint unsigned prng;
 
   read_t reads [$];
@@ -34,7 +36,8 @@ module gcu_tb_smem (
 
   assign smem_rd_req_ready = read_ready & rst_n;
   assign smem_rd_rsp_valid = answer & rst_n;
-  assign smem_wr_ready = write_ready & rst_n;
+  // ready only while a write is offered, when write_follows is set
+  assign smem_wr_ready = (write_follows ? smem_wr_valid : write_ready) & rst_n;
 
   initial begin
     read_ready_percent = 100;
@@ -44,6 +47,7 @@ module gcu_tb_smem (
     write_burst_max = 1;
     write_low_cycles = 0;
     write_hold_low = 1'b0;
+    write_follows = 1'b0;
     prng = 64'd11;
     burst = 0;
     cycle = 0;
