@@ -107,9 +107,9 @@ difference between the early and the late arrival at that output. The arrivals a
 flat database with its parasitics and without derates, as the model writer sees it. The writer
 builds each table as the output driver's delay at each load plus a fixed delay, so the moved table
 keeps its dependence on the load. Apart from these tables and its library name, the early model is
-the late one. On the eco-11 database the tables move 16.6 to 34.9 ps earlier at SS, 12.5 to 24.5 ps at TT
-and 10.3 to 20.1 ps at FF, in both modes, and on the eco-s6 database 16.0 to 35.8, 12.6 to 25.1 and
-10.5 to 20.3 ps.
+the late one. On the base revision's eco-15 database the tables move 16.5 to 40.9 ps earlier at SS,
+12.0 to 30.6 ps at TT and 9.7 to 25.2 ps at FF, in both modes, and on the strip's eco-s9 database
+16.8 to 35.9, 12.9 to 25.5 and 10.5 to 20.7 ps.
 
 The top reads both models of a corner into that corner, the late one for setup checks and late
 arrivals and the early one for hold checks and early arrivals. For the functional mode at SS:
@@ -126,7 +126,7 @@ The functional models have no arcs of ``scan_en``, which the functional constrai
 shift models are written from the shift constraints with the 10 ns clock, in which ``scan_en`` is a
 timed input, so they add its setup and hold constraints and are otherwise the functional models.
 ``scan_en`` reaches the ``SE`` pin of every scan flop through a buffer tree, so its setup
-constraint is large, 2,083 ps at SS on the eco-11 database. ``rst_n`` has a setup arc from its
+constraint is large, 1,708 ps at SS on the eco-15 database and 1,782 ps on the eco-s9 database. ``rst_n`` has a setup arc from its
 maximum delay, which ignores the clock latency, and the check below leaves it out.
 
 ``write_timing_model`` ignores the derates of the constraints, so the models hold the corner's timing
@@ -158,14 +158,14 @@ the models'.
 constraint of ``cmd_valid`` in the late copy, and the hold constraint of ``bar_ready`` and the
 rising early clock-to-output of ``cmd_credit`` in the early copy, each by 25 ps. Each arc is moved in
 the model that the top reads it from. The check must refuse those three arcs and no other. On the
-eco-s6 database in the functional mode at SS it gave::
+eco-15 database in the functional mode at SS it gave::
 
-   FAIL liberty func SS: bar_ready hold rise: slack -134.6 ps with the model, -109.6 ps flat
-   FAIL liberty func SS: cmd_valid setup rise: slack 1044.4 ps with the model, 1069.4 ps flat
-   FAIL liberty func SS: cmd_credit early rise: slack 410.5 ps with the model, 385.8 ps flat
+   FAIL liberty func SS: bar_ready hold rise: slack -186.1 ps with the model, -161.1 ps flat
+   FAIL liberty func SS: cmd_valid setup rise: slack 1063.0 ps with the model, 1088.0 ps flat
+   FAIL liberty func SS: cmd_credit early rise: slack 436.4 ps with the model, 411.7 ps flat
    the Liberty check refused the moved arcs
 
-It refused the same three arcs, and no other, on the eco-11 database.
+It refused the same three arcs, and no other, on the eco-s9 database.
 
 In the tables below, the late difference is the largest of the setup and late clock-to-output
 arcs, which the top takes from the late model, and the early difference the largest of the hold
@@ -173,7 +173,7 @@ and early clock-to-output arcs, taken from the early model. A positive differenc
 above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
 fewer.
 
-.. list-table:: Liberty check of the base revision, release 1.1: eco-14 database with the signoff-11 parasitics
+.. list-table:: Liberty check of the base revision: eco-15 database with the signoff-12 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -188,50 +188,48 @@ fewer.
      - SS
      - 228
      - 0.5 (``l1_rsp_ready``)
-     - -0.4 (``l1_rsp_ready``)
-     - 14.6 to 28.0
+     - -0.5 (``l1_rsp_ready``)
+     - 14.8 to 28.9
      - pass
    * - func
      - TT
      - 228
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 11.4 to 22.2
+     - 11.7 to 21.6
      - pass
    * - func
      - FF
      - 228
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 9.7 to 19.2
+     - 10.0 to 17.9
      - pass
    * - shift
      - SS
      - 232
      - 0.5 (``l1_rsp_ready``)
-     - -0.4 (``l1_rsp_ready``)
-     - 14.5 to 110.8
+     - -0.5 (``l1_rsp_ready``)
+     - 14.8 to 105.8
      - pass
    * - shift
      - TT
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 11.4 to 95.3
+     - 11.7 to 89.2
      - pass
    * - shift
      - FF
      - 232
      - 0.5 (``l1_rsp_ready``)
      - -0.5 (``l1_rsp_ready``)
-     - 9.7 to 87.5
+     - 10.0 to 80.3
      - pass
 
-On the eco-14 database, ``make liberty-check-bad`` refused the same three arcs and no other.
-The models of release 1.1's strip revision were not written, since that revision is not signed
-off. The table below is release 1.0.1's strip (eco-s6).
+On the eco-15 database, ``make liberty-check-bad`` refused the same three arcs and no other.
 
-.. list-table:: Liberty check of the strip revision, eco-s6 database with the signoff-s4 parasitics
+.. list-table:: Liberty check of the strip revision: eco-s9 database with its sign-off parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -245,47 +243,48 @@ off. The table below is release 1.0.1's strip (eco-s6).
    * - func
      - SS
      - 228
-     - 0.4 (``smem_wr_be[63]``)
-     - -0.4 (``smem_wr_be[63]``)
-     - 15.3 to 30.1
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 14.3 to 28.3
      - pass
    * - func
      - TT
      - 228
-     - 0.4 (``smem_wr_be[63]``)
-     - -0.4 (``smem_wr_be[63]``)
-     - 12.1 to 22.4
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 11.5 to 21.2
      - pass
    * - func
      - FF
      - 228
-     - 0.4 (``smem_wr_be[63]``)
-     - -0.4 (``smem_wr_be[63]``)
-     - 10.4 to 18.3
+     - 0.5 (``l1_req_valid``)
+     - -0.5 (``l1_req_valid``)
+     - 10.0 to 17.4
      - pass
    * - shift
      - SS
      - 232
-     - 0.4 (``smem_wr_be[63]``)
-     - -0.4 (``smem_wr_be[63]``)
-     - 15.3 to 114.3
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 14.3 to 108.9
      - pass
    * - shift
      - TT
      - 232
-     - 0.4 (``smem_wr_be[63]``)
-     - -0.4 (``smem_wr_be[63]``)
-     - 12.1 to 96.2
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 11.5 to 92.5
      - pass
    * - shift
      - FF
      - 232
-     - 0.4 (``smem_wr_be[63]``)
-     - -0.4 (``smem_wr_be[63]``)
-     - 10.4 to 86.8
+     - 0.5 (``l1_req_valid``)
+     - -0.5 (``l1_req_valid``)
+     - 10.0 to 84.1
      - pass
 
-In the shift mode the derated gap above 30.5 ps is that of the setup of ``scan_en``, whose long
+
+In the shift mode the derated gap above 29 ps is that of the setup of ``scan_en``, whose long
 buffer tree takes the full 5% derate.
 
 Clock
@@ -340,18 +339,21 @@ revision's final database, and ``make pin-compare`` holds every pin to the base 
    * - ``clk`` entry, east edge on M6, centre from the south edge
      - 215.312 um
      - 215.312 um
+   * - final database and its sign-off
+     - eco-15, signoff-12
+     - eco-s9, signoff-s7
    * - insertion delay at SS, TT and FF (own clock check, sign-off parasitics)
-     - 320.8, 256.7 and 223.1 ps (signoff-9)
-     - 294.0, 234.0 and 209.1 ps (signoff-s4)
+     - 301.9, 236.7 and 207.4 ps
+     - 295.0, 232.7 and 198.9 ps
    * - skew at SS, TT and FF, register files' clock pins included
-     - 77.2, 65.9 and 59.4 ps
-     - 55.4, 41.7 and 42.9 ps
-   * - static IR drop on the worse rail, share of the 2% limit
-     - 1.25% (8.7 mV), 62%
-     - 1.48% (10.3 mV), 74%
+     - 67.8, 51.8 and 48.0 ps
+     - 68.1, 53.6 and 44.1 ps
+   * - static IR drop on the worse rail (sign-off command), share of the 2% limit
+     - 1.29% (9.0 mV), 65%
+     - 1.24% (8.7 mV), 62%
    * - scan chains
-     - 32, of 517 or 518 flops each
-     - 32, of 517 or 518 flops each
+     - 32, of 518 or 519 flops each
+     - 32, of 518 or 519 flops each
 
 The pin tables of the two revisions, by edge, are :doc:`pins_base` and :doc:`pins_strip`.
 

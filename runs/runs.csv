@@ -102,3 +102,18 @@ eco-14,58f26fe,ECO,15.8,0.0,5.1,,0,,,,"base; three rounds; one gate copy that dr
 eco-s8,58f26fe,ECO,15.8,0.0,5.1,,0,,,,"strip; three rounds; 328 and 19 gates upsized, 132 and 19 copied, none in the third round; 4 skew delay buffers; hold -11.5 ps after the second round, mended by the third"
 signoff-11,58f26fe,sign-off,15.8,0.0,5.1,0,0,11868,49.24,28.38,"eco-14 database; SIGNOFF PASS with --record (28, power goal 28.38 of at most 28.9 mW: clock 7.92, sequential 9.63, combinational 10.83); own checks pass (insertion 295.9 ps, skew 68.0 ps at SS); clock pin slew 57.8 ps; IR 1.22%; 1541 pins equal to release 1.0; --release PASS (29); Liberty check 12 of 12 within 0.5 ps on the views written again"
 signoff-s5,58f26fe,sign-off,15.8,0.0,5.1,0,0,11934,54.51,28.77,"eco-s8 database; SIGNOFF FAIL (clocks and goals, both listed in signoff/pending): 8 clock pins at 73.0 ps at TT, power 28.77 against 28.1 mW (clock 8.13, sequential 9.66, combinational 10.98); skew 70.4 ps; IR 1.55%; own checks: scan flush, reset, clock (insertion 310.6 ps, skew 70.4 ps), SLVT, both pin comparisons pass; utilization 54.51% fails the 54.0 +/- 0.5 band"
+bench-11,fa583dd,bench,,,,,,,,,"release 1.2 RTL with write_ready_follows and stall_fill (both failed on ab10468) and the 8-cycle rule counting write stalls: 12 of 12 runs; coverage 790 of 790 lines and 438 of 438 branches; mutants 27 of 30 and 18 of 20 control, the survivors of bench-10"
+synth-6,fa583dd,synthesis,,,,,,12808,,,68906 cells; 800 inferred and RTL clock gates before copies
+place-10,fa583dd,placement,1.0,0.0,,,,,,,base; 73374 cells
+place-s5,fa583dd,placement,0.5,0.0,,,,,,,strip; 73119 cells
+cts-e9,214487d,clock tree,7.0,0.0,1.9,,,,,,"base; gate groups split over 40 um (806 copies); 271 gates sized; 292 balance buffers in 269 chains; 3022 hold buffers"
+cts-s11,214487d,clock tree,9.8,0.0,-13.9,,,,,27.53,"strip; as cts-e9: 814 copies; 304 gates sized; 229 balance buffers in 214 chains; 2793 hold buffers; power by make power-report (estimated parasitics)"
+grt-7,214487d,global route,15.8,0.0,1.2,0,,,,,base; after the repair at global route (-54.2 ps before it)
+grt-s5,214487d,global route,14.7,0.0,8.4,0,,,,,strip; after the repair at global route (-11.1 ps before it)
+route-8,214487d,detailed route,,,,,0,,,,base; 0 violations
+route-s5,214487d,detailed route,,,,,0,,,,strip; 0 violations
+eco-15,214487d,ECO,10.2,0.0,5.1,,0,,,,"base; three rounds; 61 gates upsized in the first, none copied, no clock change in the second and third"
+eco-s9,214487d,ECO,19.3,0.0,5.3,,0,,,,"strip; three rounds; 85 gates upsized in the first, none copied; the first round's detailed route stopped twice on DRT-1231 and was run again on those nets"
+signoff-12,214487d,sign-off,10.2,0.0,5.1,0,0,11751,48.86,27.95,"eco-15 database; SIGNOFF PASS with --record (28; goal 27.95 of at most 28.9 mW: clock 8.23, sequential 9.60, combinational 10.12); own checks pass (insertion 301.9 ps, skew 67.8 ps at SS); clock pin slew 50.2 ps; IR 1.29%; 1541 pins equal to release 1.0"
+signoff-s6,214487d,sign-off,19.3,0.0,4.8,0,0,11740,53.82,27.69,"eco-s9 database; SIGNOFF FAIL only on its two pending rows, whose misses were gone (clock pin slew 48.6 ps, power 27.69 mW: clock 7.94, sequential 9.64, combinational 10.11); own checks pass (insertion 295.0 ps, skew 68.1 ps at SS); IR 1.24%; pins equal to release 1.0 and 0 differences from the base revision"
+signoff-s7,214487d,sign-off,19.3,0.0,4.8,0,0,11740,53.82,27.69,"eco-s9 database, signoff/pending empty; SIGNOFF PASS with --record (29; goal 27.69 of at most 28.1 mW); every figure as in signoff-s6"

@@ -1581,6 +1581,28 @@ module gcu_tb;
     check_all("close_race");
   endtask
 
+  // merged and split halves of three and four writes, held back until every line is requested
+  task automatic send_heavy_halves(string what);
+    fields_t f;
+    int unsigned values [$];
+    u_l1.hold = 1'b1;
+    for (int r = 0; r < 128; r++)
+      values.push_back(4 * (r / 4) + (r % 4));
+    f = plain(128, 2, 32);
+    f.pitch = 64;
+    void'(place(f, values, 48));
+    send(f);
+    values.delete();
+    for (int r = 0; r < 96; r++)
+      values.push_back(8 * (r / 4) + ((r % 4) == 3 ? 4 : (r % 4)));
+    f = plain(96, 1, 16);
+    f.pitch = 64;
+    void'(place(f, values, 48));
+    send(f);
+    wait_requests(32, 4000, what);
+    u_l1.hold = 1'b0;
+  endtask
+
   task automatic test_split_stall();
     fields_t f;
     int unsigned values [$];
@@ -1659,23 +1681,7 @@ module gcu_tb;
     wait_idle(4000, "write stall");
 
     // sustained merged and split halves of three and four writes, offered in every cycle
-    u_l1.hold = 1'b1;
-    values.delete();
-    for (int r = 0; r < 128; r++)
-      values.push_back(4 * (r / 4) + (r % 4));
-    f = plain(128, 2, 32);
-    f.pitch = 64;
-    void'(place(f, values, 48));
-    send(f);
-    values.delete();
-    for (int r = 0; r < 96; r++)
-      values.push_back(8 * (r / 4) + ((r % 4) == 3 ? 4 : (r % 4)));
-    f = plain(96, 1, 16);
-    f.pitch = 64;
-    void'(place(f, values, 48));
-    send(f);
-    wait_requests(32, 4000, "heavy halves");
-    u_l1.hold = 1'b0;
+    send_heavy_halves("heavy halves");
     wait_idle(4000, "heavy halves");
 
     // half 1 of four writes alone
@@ -2287,35 +2293,41 @@ module gcu_tb;
       fail($sformatf("%s: no beat held to the 8-cycle rule", what));
   endfunction
 
+  // a copy must complete with every beat that writes held to the 8-cycle rule
+  task automatic settle_held(string what, longint start, longint accepted);
+    bit done;
+    settle(what, 1000, 20000, done);
+    if (done) begin
+      check_all(what);
+      check_all_held(what, start, beats_accepted - accepted);
+    end
+  endtask
+
+  task automatic follow_start(output longint start, output longint accepted);
+    follow_ports();
+    start = cycle;
+    accepted = beats_accepted;
+    push(enable_flit(1'b1, 1'b1));
+  endtask
+
   task automatic test_write_ready_follows();
     fields_t f;
     int unsigned values [$];
     longint start;
     longint accepted;
-    bit done;
 
     // 64-byte rows, each at the start of its own line
-    follow_ports();
-    start = cycle;
-    accepted = beats_accepted;
-    push(enable_flit(1'b1, 1'b1));
+    follow_start(start, accepted);
     distinct_list(300, 100000, values);
     f = plain(300, 4, 128);
     f.pitch = 128;
     void'(place(f, values, 0));
     send(f);
-    settle("write_ready_follows, 64-byte rows", 1000, 20000, done);
-    if (done) begin
-      check_all("write_ready_follows, 64-byte rows");
-      check_all_held("write_ready_follows, 64-byte rows", start, beats_accepted - accepted);
-    end
+    settle_held("write_ready_follows, 64-byte rows", start, accepted);
 
     // 128-byte rows at a 240-byte stride, so that neighbouring rows share lines
     restart();
-    follow_ports();
-    start = cycle;
-    accepted = beats_accepted;
-    push(enable_flit(1'b1, 1'b1));
+    follow_start(start, accepted);
     count_list(132, 0, 1, values);
     f = plain(132, 8, 240);
     f.src_base = 64'h0000_0012_3456_7800;
@@ -2323,40 +2335,13 @@ module gcu_tb;
     f.tile_base = 32'h29a70;
     f.index_address = place_list(values);
     send(f);
-    settle("write_ready_follows, rows sharing lines", 1000, 20000, done);
-    if (done) begin
-      check_all("write_ready_follows, rows sharing lines");
-      check_all_held("write_ready_follows, rows sharing lines", start, beats_accepted - accepted);
-    end
+    settle_held("write_ready_follows, rows sharing lines", start, accepted);
 
     // halves of three and four writes, held back and then offered together to an idle port
     restart();
-    follow_ports();
-    start = cycle;
-    accepted = beats_accepted;
-    push(enable_flit(1'b1, 1'b1));
-    u_l1.hold = 1'b1;
-    values.delete();
-    for (int r = 0; r < 128; r++)
-      values.push_back(4 * (r / 4) + (r % 4));
-    f = plain(128, 2, 32);
-    f.pitch = 64;
-    void'(place(f, values, 48));
-    send(f);
-    values.delete();
-    for (int r = 0; r < 96; r++)
-      values.push_back(8 * (r / 4) + ((r % 4) == 3 ? 4 : (r % 4)));
-    f = plain(96, 1, 16);
-    f.pitch = 64;
-    void'(place(f, values, 48));
-    send(f);
-    wait_requests(32, 4000, "write_ready_follows, heavy halves");
-    u_l1.hold = 1'b0;
-    settle("write_ready_follows, heavy halves", 1000, 20000, done);
-    if (done) begin
-      check_all("write_ready_follows, heavy halves");
-      check_all_held("write_ready_follows, heavy halves", start, beats_accepted - accepted);
-    end
+    follow_start(start, accepted);
+    send_heavy_halves("write_ready_follows, heavy halves");
+    settle_held("write_ready_follows, heavy halves", start, accepted);
     u_smem.write_follows = 1'b0;
   endtask
 

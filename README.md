@@ -3,41 +3,37 @@
 `gcu` is the gather copy unit of a GPU shader core, one per SM. It copies tensor rows, picked by an
 index list in shared memory, from the L1 side into a tile in shared memory, and reports the bytes it
 has written to a transaction barrier. It is a flat ASAP7 block at 1.0 GHz with 13 two-port
-register-file macros and 68,213 cells after synthesis. The specification is in [doc/](doc/index.rst),
+register-file macros and 68,906 cells after synthesis. The specification is in [doc/](doc/index.rst),
 starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
-![base revision, final database of eco-14](runs/base_final_small.png)
+![base revision, final database of eco-15](runs/base_final_small.png)
 
-Release 1.1 cuts the power outside the register files by at least 20% (see Release 1.1 below). Its
-base revision is signed off: `make signoff` built it from an empty build folder through the ECO
-stage to GDS, and it passed the sign-off command with the power goal and every own check. The
-strip, which gives up a 13.446 um band on the east edge, is not signed off in release 1.1: 8 clock
-pins read 73 ps of slew at TT against 60 ps, and its power misses the goal (signoff/pending).
-Release 1.0.1 (commit de42c14) remains the last release with both revisions signed off.
+Release 1.2 mends two faults of the admission of L1 beats (doc/return_path.rst, Admission) and
+lays out both revisions again. Both are signed off: each passed the sign-off command, the power
+goal of release 1.1 and every own check. The strip gives up a 13.446 um band on the east edge.
 
 ## Targets and results
 
-Base revision: final database of eco-14, signed off as signoff-11. Strip revision: final database
-of eco-s8, run as signoff-s5 (not signed off). Both come from the flow of commit 58f26fe and the
-RTL of commit 15ca444 (release 1.1); the sign-off command and the own checks ran through
-`make signoff-revision`. The records are [runs/power-2.rst](runs/power-2.rst),
+Base revision: final database of eco-15, signed off as signoff-12. Strip revision: final database
+of eco-s9, signed off as signoff-s7. Both come from the RTL of commit fa583dd and the flow of commit
+214487d. The records are [runs/release-1.2.rst](runs/release-1.2.rst),
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
 
 | target | required | base | strip |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +15.8 ps at SS, +111.4 ps at TT, +153.2 ps at FF | setup WNS +15.8 ps at SS, +117.0 ps at TT, +161.5 ps at FF |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +10.2 ps at SS, +115.2 ps at TT, +162.2 ps at FF | setup WNS +19.3 ps at SS, +131.7 ps at TT, +178.4 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | in the SDC |
-| hold at SS, TT and FF | no violation | +14.2, +12.2 and +5.1 ps | +18.7, +11.9 and +5.1 ps |
-| power outside the register files | release 1.1: at most 28.9 mW (base), 28.1 mW (strip), 20% under 1.0 | 28.38 mW (1.0: 36.11 mW, -21.4%) | **28.77 mW, open** (1.0: 35.13 mW, -18.1%) |
-| insertion delay | at most 350 ps | 295.9 ps at SS, 240.4 ps at TT, 213.1 ps at FF | 310.6 ps at SS, 249.5 ps at TT, 219.6 ps at FF |
-| skew | at most 80 ps (design margin 76 ps) | 68.0 ps at SS, 60.7 ps at TT, 58.6 ps at FF | 70.4 ps at SS, 58.6 ps at TT, 54.0 ps at FF |
-| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 57.8 ps | **73.0 ps on 8 pins, open** |
+| hold at SS, TT and FF | no violation | +13.8, +13.4 and +5.1 ps | +7.4, +6.7 and +4.8 ps |
+| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 27.95 mW (1.0: 36.11 mW, -22.6%) | 27.69 mW (1.0: 35.13 mW, -21.2%) |
+| insertion delay | at most 350 ps | 301.9 ps at SS, 236.7 ps at TT, 207.4 ps at FF | 295.0 ps at SS, 232.7 ps at TT, 198.9 ps at FF |
+| skew | at most 80 ps (design margin 76 ps) | 67.8 ps at SS, 51.8 ps at TT, 48.0 ps at FF | 68.1 ps at SS, 53.6 ps at TT, 44.1 ps at FF |
+| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 50.2 ps | 48.6 ps |
 | slew | Liberty and SDC limits (0.32 ns) | no pin over | no pin over |
-| SLVT share | at most 32% of cells | 0.49% | 0.68% |
-| utilization | 49% base, 54% strip, within 0.5 points, final database | 49.24% | **54.51%, own check fails** |
+| SLVT share | at most 32% of cells | 0.39% | 0.42% |
+| utilization | 49% base, 54% strip, within 0.5 points, final database | 48.86% | 53.82% |
 | outline | die 31,800 to 31,900 um2 (base), 28,870 to 28,950 um2 (strip) | 146.124 x 217.890 um, 31,839 um2 | 132.678 x 217.890 um, 28,909 um2 |
 | pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | 1541 pins equal to release 1.0; 0 differences from the base revision |
-| static IR drop | at most 2% per rail | 1.22% (8.6 mV) at 123.0 mW | 1.55% (10.8 mV) at 123.4 mW |
+| static IR drop | at most 2% per rail | 1.29% (9.0 mV) at 122.6 mW | 1.24% (8.7 mV) at 122.3 mW |
 | DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers | passed, 0 markers |
 | scan, reset | 32 chains flushed, no unknown control output | passed | passed |
 | equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed | passed |
@@ -45,12 +41,45 @@ RTL of commit 15ca444 (release 1.1); the sign-off command and the own checks ran
 | bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | 12 of 12, and 24 gate-level runs |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| cells | about 50,000 planned | 68,213 after synthesis, 72,269 after routing | 72,719 after routing |
+| cells | about 50,000 planned | 68,906 after synthesis, 72,853 after routing | 72,776 after routing |
 
 The hold figures are the worst at each corner in both modes, the shift mode timing `scan_en` as
-an input. `WINDOW_LINES` is 8, the value in its range of 8 to 32 that comes nearest the planned
-size. The design is still about 37% over the planned 50,000 cells, mostly in the tracker's per-tag
-link and cost tables.
+an input. The clock figures are those of the own clock check on the sign-off parasitics.
+`WINDOW_LINES` is 8, the value in its range of 8 to 32 that comes nearest the planned size. The
+design is still about 38% over the planned 50,000 cells, mostly in the tracker's per-tag link and
+cost tables.
+
+## Release 1.2
+
+Release 1.2 changes the admission of L1 beats in two ways (commit fa583dd). A stall is now a
+presented write that the port did not take, so a shared memory that raises `smem_wr_ready` only
+for a pending write no longer freezes the bound and hangs the unit. During a stall, the staging
+buffer's fill is counted in words, so halves that make no word no longer take entries. The bench
+has a test for each fault (`write_ready_follows`, `stall_fill`), both seen to fail on the RTL of
+release 1.1 (doc/verification.rst, Release 1.2), and counts write stalls as the interface now
+defines them. The clock tree stage splits a clock gate's registers while a group spans over 40 um,
+which took the ECO stage's gate copies from 80 (base) and 151 (strip) to none and the strip's
+clock pin slew from 73.0 to 48.6 ps. The interface, plan and review notes were corrected where
+they were false or left a rule to guess.
+
+Both revisions were built from an empty build folder with `make gds VARIANT=base` and
+`make gds VARIANT=strip` side by side, the build that `make -j2 signoff` starts, and no stage was
+run again. `make signoff-revision` then ran the sign-off command with `--record` and the own
+checks for each: the base revision passed as signoff-12. The strip passed every check but two,
+which only asked for its two open rows in signoff/pending to be removed, since their misses were
+gone; with the rows removed, its command ran again as signoff-s7 and passed. `--release` passed
+for both, the hand-off views were written again and every Liberty check passed
+(doc/integration.rst).
+
+| power outside the register files, mW | base 1.0 | base 1.1 | base 1.2 | strip 1.0 | strip 1.1 | strip 1.2 |
+|---|---|---|---|---|---|---|
+| clock network | 12.64 | 7.92 | 8.23 | 11.72 | 8.13 | 7.94 |
+| sequential cells | 12.58 | 9.63 | 9.60 | 12.60 | 9.66 | 9.64 |
+| combinational cells | 10.88 | 10.83 | 10.12 | 10.82 | 10.98 | 10.11 |
+| total | 36.11 | 28.38 | 27.95 | 35.13 | 28.77 | 27.69 |
+
+Release 1.0 is signoff-7 and signoff-s3, release 1.1 signoff-11 and signoff-s5 (the strip not
+signed off), release 1.2 signoff-12 and signoff-s7.
 
 ## Release 1.1
 
@@ -63,23 +92,10 @@ through their enable. The clock tree leaves out the tree builder's dummy loads, 
 gates sized for their registers' slew, and balances its leaves with delay placed as high in the
 tree as it serves. The ECO stage holds the skew to 74.3 ps at SS and repairs in three rounds, the
 last changing no clock. `make power-report` gives the power on any stage's database. The flow is
-that of commit 58f26fe.
-
-| power outside the register files, mW | base 1.0 | base 1.1 | strip 1.0 | strip 1.1 |
-|---|---|---|---|---|
-| clock network | 12.64 | 7.92 | 11.72 | 8.13 |
-| sequential cells | 12.58 | 9.63 | 12.60 | 9.66 |
-| combinational cells | 10.88 | 10.83 | 10.82 | 10.98 |
-| total | 36.11 | 28.38 | 35.13 | 28.77 |
-
-Release 1.0 is signoff-7 and signoff-s3; release 1.1 is signoff-11 (base) and signoff-s5 (strip).
-The base revision passed the sign-off command with the goal, every own check (scan flush, reset,
-clock with the 76 ps skew margin, utilization, SLVT, and every pin against release 1.0's list).
-`signoff run signoff/gcu.toml -D variant=base --release` passed (29), and its timing views were
-written again and all twelve models pass the Liberty check within 0.5 ps (doc/integration.rst). The strip is open, as above. The build folder was new for
-this release, but the flow was corrected and stages run again in it while the release was built
-(runs/power-2.rst), so no single uninterrupted `make -j2 signoff` from an empty folder stands
-behind these figures.
+that of commit 58f26fe. Its base revision (signoff-11) passed the sign-off command with the goal
+and every own check, and `--release`. Its strip (signoff-s5) was not signed off: 8 clock pins read
+73.0 ps of slew at TT, its power was 28.77 mW against 28.1 mW, and its utilization 54.51%. Stages
+were run again in its build folder while the flow was corrected (runs/power-2.rst).
 
 ## Release 1.0.1
 
@@ -109,14 +125,21 @@ e06bd65, rebuilt both revisions to the same final netlists and DEF, signed them 
 (signoff-7 and signoff-s3) with the same figures, and `--release` passed on that build for both
 (runs/release-1.rst).
 
-Not signed off, or signed off with a caveat (release 1.1):
+Caveats of release 1.2:
 
-- The strip revision of release 1.1 is open: 8 clock pins at 73.0 ps of slew at TT against 60 ps,
-  and 28.77 mW of power against the goal's 28.1 mW (signoff/pending). Its utilization, 54.51%, is
-  also 0.01 point over the own check's band.
-- The base revision's clock pin slew, 57.8 ps at TT, is 0.2 ps inside the 58 ps margin.
-- Four mutants of the changed tracker lines survive the unchanged bench (doc/verification.rst,
-  Release 1.1), with the cases that would catch them; they wait for the next bench.
+- Four mutants of the tracker lines that release 1.1 changed survive the bench (doc/verification.rst,
+  Release 1.1), with the cases that would catch them. Release 1.2 added only the tests of its two
+  admission fixes.
+- After a long write stall, admission reopens when the finish bound has counted down, which holds
+  every beat taken during the stall at its full cost, so the write port can idle for a while before
+  new beats are taken (doc/return_path.rst, Decision). No rule is broken. This follows from the
+  design and was not measured.
+- The strip's worst hold slack is 4.8 ps at FF and the base revision's 5.1 ps. Flat timing at the
+  SM top can read hold inside a block a few picoseconds worse than the block alone does.
+- The model of the admission protocol (doc/models.rst) defines a half's cost as the larger of its
+  writes and its passes, while the RTL and the interface count its writes plus one when the leader
+  has no bytes in it. The two differ where a follower makes two writes; what that means for the
+  model's results was not checked.
 - The register files have only typical timing and power views, so their paths, the power and the
   IR drop are estimates.
 - One mutant (`gcu_barrier.v:78`) survives. doc/verification.rst argues that no port case exists.
@@ -124,14 +147,13 @@ Not signed off, or signed off with a caveat (release 1.1):
   (pin-release-compare), so the layout behind the SM top's 1.0 abstracts has changed.
 - OpenROAD writes its pin-access data into the databases in an order that varies between runs at
   a fixed thread count. Builds are therefore compared by DEF and netlist, not by database.
-- The tree stage's clustering can leave a gate copy with no register; the ECO stage removes it
-  (one in the base revision), but the tree stage itself is not corrected.
 
 ## RTL freeze
 
-The RTL was frozen as of commit b319ed9, which set `WINDOW_LINES` to 8, and is frozen again as of
-commit 15ca444, which changed it for power (doc/plan.rst, Power). A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen as of commit b319ed9, which set `WINDOW_LINES` to 8, changed for power at commit
+15ca444 (doc/plan.rst, Power), and is frozen again as of commit fa583dd, which mended the admission
+bound for two failing tests. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Tools
 
