@@ -170,6 +170,16 @@ release 1.0, and for the strip 0 pin differences from the base revision. The pow
 0.7 mW in each revision, where the new tree stage left 3,022 and 2,793 hold buffers against 3,539
 and 3,589, and the ECO stage copied no gate. How much of the fall is due to each was not measured.
 
+Hand-off
+--------
+
+``signoff run signoff/gcu.toml -D variant=V --release``, each with a folder of its own, passed for
+both revisions (29 base, 30 strip, with nothing open). ``make views`` wrote the hand-off views of
+both final databases again from their sign-off parasitics (the strip's own checks and views read
+the extraction of signoff-s6, made from the same database as signoff-s7). ``make liberty-check-all``
+held all twelve models of each revision to the flat timing within 0.5 ps, and
+``make liberty-check-bad`` refused its three moved arcs and no other on both (doc/integration.rst).
+
 Not done
 --------
 

@@ -117,3 +117,4 @@ eco-s9,214487d,ECO,19.3,0.0,5.3,,0,,,,"strip; three rounds; 85 gates upsized in 
 signoff-12,214487d,sign-off,10.2,0.0,5.1,0,0,11751,48.86,27.95,"eco-15 database; SIGNOFF PASS with --record (28; goal 27.95 of at most 28.9 mW: clock 8.23, sequential 9.60, combinational 10.12); own checks pass (insertion 301.9 ps, skew 67.8 ps at SS); clock pin slew 50.2 ps; IR 1.29%; 1541 pins equal to release 1.0"
 signoff-s6,214487d,sign-off,19.3,0.0,4.8,0,0,11740,53.82,27.69,"eco-s9 database; SIGNOFF FAIL only on its two pending rows, whose misses were gone (clock pin slew 48.6 ps, power 27.69 mW: clock 7.94, sequential 9.64, combinational 10.11); own checks pass (insertion 295.0 ps, skew 68.1 ps at SS); IR 1.24%; pins equal to release 1.0 and 0 differences from the base revision"
 signoff-s7,214487d,sign-off,19.3,0.0,4.8,0,0,11740,53.82,27.69,"eco-s9 database, signoff/pending empty; SIGNOFF PASS with --record (29; goal 27.69 of at most 28.1 mW); every figure as in signoff-s6"
+release-12,214487d,release,,,,,,,,,"eco-15 and eco-s9: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.5 ps for each revision; liberty-check-bad refuses its three arcs on both"

@@ -169,7 +169,7 @@ Debian package `rumur`.
     make synth       # synthesis at the slow corner
     make place       # floorplan, power grid, scan and placement (VARIANT=base or strip)
     make gds         # clock tree, routing, the final database and GDS
-    make eco         # two rounds of repair on the routed database, and their detailed routes
+    make eco         # three rounds of repair on the routed database, and their detailed routes
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
     make -j2 signoff # both revisions built to GDS side by side, then for each the sign-off
                      # command and the project's own checks, and the pin comparison
