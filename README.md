@@ -85,7 +85,7 @@ signed off), release 1.2 signoff-12 and signoff-s7.
 
 Release 1.1 lowers the power outside the register files at release 1.0's outline, pins, function
 and timing views' form, and gives the clock the margins that 1.0 left thin (doc/plan.rst, Power).
-The RTL changed for power and is frozen again at commit 15ca444: the tracker's free, done and cost
+The RTL changed for power at commit 15ca444: the tracker's free, done and cost
 tables are clocked through one gate per 16 tags, the address generator's stages and the
 coalescer's head load only valid rows, and the configuration's stride words take their reset
 through their enable. The clock tree leaves out the tree builder's dummy loads, uses LVT clock
