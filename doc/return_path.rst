@@ -315,22 +315,35 @@ Bound registers
      - bound on the edge of the last pass, plus 2, at least 0
    * - fill
      - 8
-     - words in the staging buffer or still to be written by the beats folded in
+     - words in the staging buffer or still to be written by the beats folded in, and their passes
+       still to come that make no word
 
-In each cycle the cost k of the beat captured two edges before is folded in, and both registers step to
+In each cycle the cost k of the beat captured two edges before is folded in, and the registers step to
 the next edge:
 
 * ``G = max(finish, 2, walk_free + 2)``, ``f = G + k``, ``w = walk_free + k`` (with no captured beat,
-  ``f = finish`` and ``w = walk_free``),
-* ``finish <- max(f + s - 1, 0)``, ``walk_free <- max(w - 1, 0)``,
+  ``f = finish``, ``w = walk_free`` and k = 0),
+* ``finish <- min(max(f + s - 1, 0), fill + k + 4)``, ``walk_free <- max(w - 1, 0)``,
+* ``fill <- fill + k - z - r``,
 
 where s is 1 when a word waited in the output register at the last edge (``smem_wr_valid`` at 1 and
-``smem_wr_ready`` at 0). A low ``smem_wr_ready`` with no word presented delays nothing and is no stall.
+``smem_wr_ready`` at 0), z is 1 for a pass that makes no word and r is 1 for a word read or bypassed out
+of the staging buffer. A low ``smem_wr_ready`` with no word presented delays nothing and is no stall.
+Since a half of cost a makes a - e words in a passes of which e are empty, once a beat's passes are
+done only its words not yet read out are counted in fill.
 
-A third register counts the staging buffer's fill in words. In each cycle it adds the cost k folded
-into the bounds, and takes back one for each pass that makes no word and one for each word read or
-bypassed out of the staging buffer. Since a half of cost a makes a - e words in a passes of which e
-are empty, once a beat's passes are done only its words not yet read out are counted.
+The first term of finish follows the walk and the port edge by edge. It counts each pass that makes no
+word as an edge, and keeps its value through a stalled edge, so after a stall it exceeds what is left
+by the empty passes walked and the words moved into the buffer during the stall. The second term
+bounds what is left directly. With no stall from the coming edge on, the words not yet loaded are at
+most two that have left the staging buffer (its read register and the port's skid register), then
+the words that fill counts. One of them is loaded at each edge while they are written in time, which
+loads the n-th by the coming edge plus n. A word of the pass at edge p is written at p + 2 and loaded
+by p + 4 through the buffer. The passes still to come run one an edge from the edge before the coming
+one, and each of them holds at least one entry of fill, a word or a pass that makes no word. Either way
+the last word is loaded by the coming edge plus ``fill + 2``. At the next edge fill is at most
+``fill + k``, so ``fill + k + 2`` bounds finish there, and the cap of ``fill + k + 4`` keeps two edges
+in hand. The cap also keeps finish at or below 130, since at most 126 entries are taken.
 
 Decision
 ~~~~~~~~
@@ -358,9 +371,10 @@ The first row keeps the pin registers free: the beat ahead of the candidate star
 E+1. The stalled row fills the staging buffer: every word in the buffer or still to be written by a
 folded beat is counted in ``fill + k``, and the undecided beats and the candidate make at most m words
 each, so at most 126 entries are taken and the buffer cannot overflow. Admission therefore stops only
-when fewer than 3m + 2 entries are free. The other rows keep the 8-cycle rule, derived below. They use
-the bound B, which counts every beat taken during a stall at its full cost, so after a long stall
-admission reopens once B has counted down, which can be later than the buffer empties.
+when fewer than 3m + 2 entries are free. The other rows keep the 8-cycle rule, derived below. After a
+stall they hold admission off while B exceeds their limit. The cap keeps B within ``fill + k + 4`` once
+the stall has ended, so for beats of cost 1 admission reopens at the latest when 3 - n words are left
+in the buffer or still to be written, and for heavier beats within two edges of the buffer draining.
 
 Why the 8-cycle rule holds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

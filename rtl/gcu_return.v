@@ -385,6 +385,12 @@ module gcu_return (
   wire admit_next = pass_room & rule & !barrier_hold;
   wire plan_next = admit_next & zero_ready & !zero_plan & (!l1_seen | zero_wait[4]);
   wire [8:0] finish_after = finish_known + {8'd0, stalled};
+  wire [8:0] finish_step = finish_after == 9'd0 ? 9'd0 : finish_after - 9'd1;
+  // the last accepted word is loaded by the coming edge plus the words and
+  // empty passes that fill counts, plus 2 (doc/return_path.rst, Bound
+  // registers), so finish is held to fill + 4: a half that makes no word
+  // and the edges of a stall then count only while fill counts them
+  wire [8:0] finish_cap = fill_known + 9'd4;
 
   always @(posedge clk) begin
     cost_base <= cost_value;
@@ -405,7 +411,7 @@ module gcu_return (
       zero_plan <= plan_next;
       l1_rsp_ready <= admit_next & !plan_next;
       cost_known <= beat_captured;
-      finish <= finish_after == 9'd0 ? 9'd0 : finish_after - 9'd1;
+      finish <= finish_step < finish_cap ? finish_step : finish_cap;
       fill <= fill_known[7:0] - {7'd0, empty_pass} - {7'd0, buffer_pop};
       walk_free <= walk_known == 5'd0 ? 5'd0 : walk_known - 5'd1;
     end
