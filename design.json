@@ -56,8 +56,8 @@
       "+test=merge",
       "+test=close_race",
       "+test=split_stall +then=stall_fill",
-      "+test=config",
-      "+test=index",
+      "+test=config +then=stall_wrap",
+      "+test=index +then=stall_drain",
       "+test=errors",
       "+test=reset",
       "+test=zero_starve +then=write_ready_follows"

@@ -10,6 +10,8 @@ module gcu_tb;
   // that also had no write stalled at this edge before their transfer. The edge between it and
   // the transfer may stall, since the admission bound keeps one edge for that stall.
   localparam int STALL_LEAD = 2;
+  // edges that the write port may idle after a stall while a beat waits refused
+  localparam int DRAIN_IDLE_EDGES = 2;
   localparam longint COUNT_LIMIT = 32768;
   localparam int COUNT_SLACK = 8;
   localparam int LIST_LOW = 32'h00100;
@@ -983,6 +985,7 @@ module gcu_tb;
     u_l1.in_order = 1'b1;
     u_l1.half1_first = 1'b0;
     u_l1.hold = 1'b0;
+    u_l1.half_only = -1;
     u_l1.burst_cycles = 0;
     u_l1.gap_cycles = 0;
     u_smem.read_ready_percent = 100;
@@ -1005,6 +1008,7 @@ module gcu_tb;
     u_l1.in_order = chance(20);
     u_l1.half1_first = chance(50);
     u_l1.hold = 1'b0;
+    u_l1.half_only = -1;
     u_l1.burst_cycles = 0;
     u_l1.gap_cycles = 0;
     u_smem.read_ready_percent = between(40, 100);
@@ -2461,6 +2465,218 @@ module gcu_tb;
     check_all("stall_fill");
   endtask
 
+  // one edge on, with the write at the port noted and a time-out at edge `limit`
+  task automatic tick(string what, longint limit);
+    @(negedge clk);
+    note_write();
+    if (cycle > limit) begin
+      report_hang(what);
+      finish_run();
+    end
+  endtask
+
+  // first and last edge with smem_wr_ready at 0 from first to last, -1 when there is none
+  function automatic void ready_low_span(longint first, longint last, output longint low_from, output longint low_to);
+    low_from = -1;
+    low_to = -1;
+    for (longint e = first; e <= last; e++)
+      if (stall_edges(e, e, 1'b1) != 0) begin
+        if (low_from < 0)
+          low_from = e;
+        low_to = e;
+      end
+  endfunction
+
+  // Half-0 beats alone until 250 requests are outstanding, then a stall of 640 edges with three
+  // more half-0 beats and then half-1 beats alone, so that 413 halves that make no word pass
+  // through while the buffer holds its words. Half-0 beats then fill the buffer.
+  task automatic test_stall_wrap();
+    string what;
+    fields_t f;
+    int unsigned values [$];
+    longint limit;
+    longint stall_from;
+    longint stall_to;
+    longint first_low;
+    longint last_low;
+    longint reopen;
+    longint beat;
+    longint unsigned key;
+    int half0_taken;
+    int half1_taken;
+    int held;
+    int checked;
+    longint worst;
+    bit done;
+    what = "stall_wrap";
+    calm();
+    u_l1.in_order = 1'b0;
+    u_l1.latency_min = 1;
+    u_l1.latency_max = 4;
+    u_l1.half_only = 0;
+    port_write_edges.delete();
+    port_write_keys.delete();
+    distinct_list(1400, 100000, values);
+    f = plain(1400, 4, 128);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    limit = cycle + 20000;
+    while (busy_tags < 250)
+      tick(what, limit);
+
+    // the beats taken in the stall, counted before the edge that takes them
+    u_smem.write_low_cycles = 640;
+    stall_from = cycle + 2;
+    stall_to = cycle + 641;
+    half0_taken = 0;
+    half1_taken = 0;
+    while (cycle < stall_to) begin
+      if (cycle + 1 >= stall_from && l1_rsp_valid && l1_rsp_ready) begin
+        if (l1_rsp_half)
+          half1_taken++;
+        else
+          half0_taken++;
+      end
+      u_l1.half_only = half0_taken >= 3 && half1_taken < 413 ? 1 : 0;
+      tick(what, limit);
+    end
+    if (half1_taken != 413)
+      fail($sformatf("%s: bench stimulus: %0d half-0 and %0d half-1 beats taken in the stall, expected 3 and then 413",
+                     what, half0_taken, half1_taken));
+    u_l1.half_only = -1;
+    settle(what, 1000, 20000, done);
+    if (!done)
+      return;
+
+    ready_low_span(stall_from - 4, stall_to + 4, first_low, last_low);
+    if (first_low != stall_from || last_low != stall_to || stall_edges(first_low, last_low) != 640)
+      fail($sformatf("%s: bench stimulus: smem_wr_ready low from edge %0d to %0d with %0d writes stalled, expected 640 stalled edges from edge %0d",
+                     what, first_low, last_low, stall_edges(first_low, last_low), stall_from));
+
+    // writes after the stall, of beats taken up to its end and of beats held to the rule
+    reopen = -1;
+    foreach (beat_times[k])
+      foreach (beat_times[k][i])
+        if (beat_times[k][i] > last_low && (reopen < 0 || beat_times[k][i] < reopen))
+          reopen = beat_times[k][i];
+    held = 0;
+    checked = 0;
+    worst = 0;
+    foreach (port_write_edges[w]) begin
+      key = port_write_keys[w];
+      if (port_write_edges[w] <= last_low || key == NO_SOURCE || !beat_times.exists(key))
+        continue;
+      beat = -1;
+      foreach (beat_times[key][i])
+        if (beat_times[key][i] < port_write_edges[w])
+          beat = beat_times[key][i];
+      if (beat < 0)
+        continue;
+      if (beat <= last_low) begin
+        held++;
+      end else if (beat - STALL_LEAD > last_low) begin
+        checked++;
+        if (port_write_edges[w] - beat > worst)
+          worst = port_write_edges[w] - beat;
+      end
+    end
+    $display("%s: %0d half-0 and %0d half-1 beats taken in the stall, %0d words held through it", what,
+             half0_taken, half1_taken, held);
+    $display("%s: first beat after the stall taken %0d edges after it, %0d writes of later beats, the slowest %0d edges after its beat",
+             what, reopen < 0 ? -1 : reopen - last_low, checked, worst);
+    if (checked == 0)
+      fail($sformatf("%s: no write of a beat taken after the stall, so the 8-cycle rule was not tested", what));
+    check_all(what);
+  endtask
+
+  // the write port idles at the coming edge while a beat waits refused
+  function automatic bit port_starved();
+    return !smem_wr_valid && l1_rsp_valid && !l1_rsp_ready;
+  endfunction
+
+  // A stall of `length` cycles from the 60th beat of 64-byte rows, each at the start of its own
+  // line. Once the stall ends, beats must be taken again by the time the buffer has drained.
+  task automatic drain_stall(int length);
+    string what;
+    fields_t f;
+    int unsigned values [$];
+    longint limit;
+    longint start;
+    longint stall_from;
+    longint stall_to;
+    longint first_low;
+    longint last_low;
+    longint beats_before;
+    longint beats_during;
+    longint longest_end;
+    int run;
+    int longest;
+    int longest_before;
+    int still;
+    what = $sformatf("stall_drain, stall of %0d cycles", length);
+    calm();
+    u_l1.latency_min = 3;
+    u_l1.latency_max = 3;
+    distinct_list(600, 100000, values);
+    f = plain(600, 4, 128);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+    limit = cycle + 8000;
+    start = beats_accepted;
+    run = 0;
+    longest_before = 0;
+    while (beats_accepted - start < 60) begin
+      tick(what, limit);
+      run = port_starved() ? run + 1 : 0;
+      if (run > longest_before)
+        longest_before = run;
+    end
+
+    u_smem.write_low_cycles = length;
+    stall_from = cycle + 2;
+    stall_to = cycle + length + 1;
+    beats_before = 0;
+    beats_during = 0;
+    run = 0;
+    longest = 0;
+    longest_end = -1;
+    still = 0;
+    while (still < 16) begin
+      tick(what, limit);
+      if (cycle + 1 == stall_from)
+        beats_before = beats_accepted;
+      if (cycle == stall_to)
+        beats_during = beats_accepted - beats_before;
+      run = cycle >= stall_to && port_starved() ? run + 1 : 0;
+      if (run > longest) begin
+        longest = run;
+        longest_end = cycle + 1;
+      end
+      still = idle() ? still + 1 : 0;
+    end
+
+    ready_low_span(stall_from - 4, stall_to + 4, first_low, last_low);
+    if (first_low != stall_from || last_low != stall_to)
+      fail($sformatf("%s: bench stimulus: smem_wr_ready low from edge %0d to %0d, expected %0d edges from edge %0d",
+                     what, first_low, last_low, length, stall_from));
+    $display("%s: %0d beats before it, %0d in it and %0d after it; the port idled with a beat refused for at most %0d edges in a row before it and %0d after it",
+             what, beats_before - start, beats_during, beats_accepted - beats_before - beats_during, longest_before, longest);
+    if (beats_accepted - beats_before - beats_during == 0)
+      fail($sformatf("%s: no beat left after the stall, so the drain was not tested", what));
+    if (longest > DRAIN_IDLE_EDGES)
+      fail($sformatf("%s: the write port idled for %0d edges in a row to edge %0d with an L1 beat refused after the stall, at most %0d expected",
+                     what, longest, longest_end, DRAIN_IDLE_EDGES));
+  endtask
+
+  task automatic test_stall_drain();
+    int lengths [3] = '{20, 120, 583};
+    foreach (lengths[k])
+      drain_stall(lengths[k]);
+    check_all("stall_drain");
+  endtask
+
   initial begin
     int seed;
     rst_n = 1'b0;
@@ -2544,6 +2760,8 @@ module gcu_tb;
       "zero_starve": test_zero_starve();
       "write_ready_follows": test_write_ready_follows();
       "stall_fill": test_stall_fill();
+      "stall_wrap": test_stall_wrap();
+      "stall_drain": test_stall_drain();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

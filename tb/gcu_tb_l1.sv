@@ -30,6 +30,7 @@ module gcu_tb_l1 (
   bit in_order;
   bit half1_first;
   bit hold;
+  int half_only;
   int burst_cycles;
   int gap_cycles;
   longint unsigned prng;
@@ -52,6 +53,7 @@ module gcu_tb_l1 (
     in_order = 1'b1;
     half1_first = 1'b0;
     hold = 1'b0;
+    half_only = -1;
     burst_cycles = 0;
     gap_cycles = 0;
     prng = 64'd7;
@@ -80,8 +82,9 @@ module gcu_tb_l1 (
     return (random32() % 100) < percent;
   endfunction
 
+  // half_only 0 or 1 holds every beat of the other half
   function automatic bit eligible(beat_t b);
-    return b.due <= cycle && (!hold || b.released);
+    return b.due <= cycle && (!hold || b.released) && (half_only < 0 || b.half == half_only[0]);
   endfunction
 
   // the test frees one held beat, or all held beats of a line

@@ -9,7 +9,9 @@ cases=(
   "admission_limit|build|rtl/gcu_return.v|377|2'd1: rule = bound <= 9'd6;|2'd1: rule = bound <= 9'd7;|split_stall|8-cycle rule: write to word"
   "gap_refusal|build|rtl/gcu_return.v|124|l1_seen <= l1_rsp_valid;|l1_seen <= 1'b0;|zero_starve|beat refused in a burst"
   "stall_without_word|build|rtl/gcu_smem_wr.v|101|write_stall_q <= smem_wr_valid & !smem_wr_ready;|write_stall_q <= !smem_wr_ready;|write_ready_follows|8-cycle rule: write to word"
-  "fill_by_cost|build|rtl/gcu_return.v|409|fill <= fill_known[7:0] - {7'd0, empty_pass} - {7'd0, buffer_pop};|fill <= fill_known[7:0] - {7'd0, buffer_pop};|stall_fill|stall_fill, 64-byte rows: .* words held through the stall"
+  "fill_by_cost|build|rtl/gcu_return.v|415|fill <= fill_known[7:0] - {7'd0, empty_pass} - {7'd0, buffer_pop};|fill <= fill_known[7:0] - {7'd0, buffer_pop};|stall_fill|stall_fill, 64-byte rows: .* words held through the stall"
+  "finish_wrap|build|rtl/gcu_return.v|414|finish <= finish_step < finish_cap ? finish_step : finish_cap;|finish <= finish_step;|stall_wrap|8-cycle rule: write to word"
+  "finish_drain|build|rtl/gcu_return.v|414|finish <= finish_step < finish_cap ? finish_step : finish_cap;|finish <= finish_step;|stall_drain|stall_drain, stall of [0-9]* cycles: the write port idled for [0-9]* edges in a row"
   "depth_range|read|rtl/gcu.v|2|parameter WINDOW_LINES = 8|parameter WINDOW_LINES = 40|merge|WINDOW_LINES of rtl/gcu.v read as 40, outside 8 to 32"
   "depth_mismatch|read|rtl/gcu.v|2|parameter WINDOW_LINES = 8|parameter WINDOW_LINES = 9|merge|window edge: line .* requested 2 times, expected 1"
 )
