@@ -114,7 +114,7 @@ Timing budgets
    * - output delays
      - shared-memory requests and writes 400 ps, L1 requests 550 ps, barrier 450 ps
    * - threshold voltages
-     - LVT unrestricted, SLVT at most 32% of cells
+     - LVT unrestricted, RVT for flops with setup slack, SLVT at most 32% of cells
 
 Port delays count from the mean clock arrival at the registers. Every output leaves from a register,
 and every input but the six that :doc:`interface` lists is captured at its pin, so those port paths
@@ -704,6 +704,12 @@ The changes, with the report each rests on:
    the leaves below need it, instead of a chain in front of every early leaf.
 #. ECO stage. No gate is held below the size its registers' slew asks for; the skew that an
    upsized gate adds is taken back by delay buffers in front of early leaf drivers.
+#. Finish stage (release 1.3). An RVT flop draws about 6% less internal power than the LVT flop of
+   the same footprint, and its clock-to-output is 18 to 25 ps longer at SS. Every flop whose data
+   pins all have 30 ps of setup and 5 ps of hold slack is moved to RVT, and one that then ends a
+   path under 12 ps of setup or 5 ps of hold slack is moved back. No cell moves and no wire changes.
+   The new synthesis of release 1.3 mapped the tracker's link-table read differently and added about
+   1 mW to the groups above (runs/release-1.3.rst), which this step takes back.
 
 Tried and not kept: sharing one balance chain between up to 8 leaf drivers of one parent net
 (more skew and hold repair, cts-e0 to cts-e2), LVT leaf buffers (the strip's leaves spread and
@@ -837,6 +843,6 @@ RTL freeze
 The RTL was first frozen as of commit ``b319ed9``, which set ``WINDOW_LINES`` to 8 to bring the design
 nearest its planned size (see Sizing parameter). Release 1.1 changed it for power, for the reasons
 of runs/power-1.rst given above, as of commit ``15ca444``. Release 1.2 mended the admission bound
-for two failing tests (:doc:`return_path`, Admission), and the RTL is frozen again as of commit
-``fa583dd``. A later RTL change needs a reason from a report, a review or a failing test, and the
+for two failing tests (:doc:`return_path`, Admission) as of commit ``fa583dd``. Release 1.3 capped the
+finish bound for two more, and the RTL is frozen again as of commit ``75f5fc1``. A later RTL change needs a reason from a report, a review or a failing test, and the
 strip revision is built from this netlist.

@@ -109,7 +109,7 @@ GRT_INPUTS = $(STAGE_DIR)/cts.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/grt.tcl $
 DRT_INPUTS = $(STAGE_DIR)/grt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/drt.tcl
 ECO_INPUTS = $(STAGE_DIR)/drt.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/eco.tcl $(GCU_ROOT)/flow/eco_route.tcl \
   $(GCU_ROOT)/flow/eco_drt.tcl $(SDC_FUNC)
-FINISH_INPUTS = $(STAGE_DIR)/eco.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/layout_image.tcl
+FINISH_INPUTS = $(STAGE_DIR)/eco.stamp $(CORNER_SCRIPTS) $(GCU_ROOT)/flow/finish.tcl $(GCU_ROOT)/flow/final_vt.tcl $(GCU_ROOT)/flow/layout_image.tcl
 
 .PHONY: cts grt drt eco finish gds
 
@@ -169,9 +169,11 @@ $(STAGE_DIR)/finish.stamp: eco
 # GDS from the final DEF and the cell libraries' GDS; the register files have no layout view
 KIT = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeregfile_32x46.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/fakeregfile_32x46.lef \
   $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeregfile_128x64.lef
-KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 PYTHON_EXE ?= python3
 
 gds: $(STAGE_DIR)/gds.stamp

@@ -1,4 +1,5 @@
 source $::env(GCU_ROOT)/flow/kit.tcl
+source $::env(GCU_ROOT)/flow/final_vt.tcl
 set_thread_count $::env(THREADS)
 set stage $::env(POWER_STAGE)
 set report [open $::env(POWER_REPORT) w]
@@ -28,12 +29,8 @@ proc net_pins {net} {
 
 # typical corner
 source $platform/liberty_suppressions.tcl
-foreach vt $vt_flavors {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_TT_*.lib*]] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
-    }
-  }
+foreach lib [final_cell_libraries TT] {
+  read_liberty $lib
 }
 foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib

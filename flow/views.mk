@@ -10,7 +10,7 @@ VIEWS_MODES = func shift
 VIEWS_AFTER ?= gds
 
 VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(abspath $(VIEWS_DB))
-VIEWS_SCRIPTS = $(FLOW_SCRIPTS) $(GCU_ROOT)/flow/views_corner.tcl
+VIEWS_SCRIPTS = $(FLOW_SCRIPTS) $(GCU_ROOT)/flow/final_vt.tcl $(GCU_ROOT)/flow/views_corner.tcl
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gcu_$(corner).spef)
 VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(VIEWS_DIR)/gcu_$(mode)_$(corner).lib $(VIEWS_DIR)/gcu_$(mode)_$(corner)_early.lib))

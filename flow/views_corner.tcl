@@ -1,21 +1,11 @@
 source $::env(GCU_ROOT)/flow/kit.tcl
+source $::env(GCU_ROOT)/flow/final_vt.tcl
 
 # the cells' views of one corner
 proc read_cell_libraries {corner {scene ""}} {
-  global platform vt_flavors
+  global platform
   source $platform/liberty_suppressions.tcl
-  set libraries {}
-  foreach vt $vt_flavors {
-    foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_*.lib*]] {
-      if {![string match *FAKE* $lib]} {
-        lappend libraries $lib
-      }
-    }
-  }
-  if {[llength $libraries] != 5 * [llength $vt_flavors]} {
-    utl::error FLW 100 "found [llength $libraries] cell libraries for $corner, expected [expr {5 * [llength $vt_flavors]}]"
-  }
-  foreach lib $libraries {
+  foreach lib [final_cell_libraries $corner] {
     if {$scene eq ""} {
       read_liberty $lib
     } else {

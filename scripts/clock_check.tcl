@@ -1,4 +1,5 @@
 source $::env(GCU_ROOT)/flow/kit.tcl
+source $::env(GCU_ROOT)/flow/final_vt.tcl
 set corner $::env(CORNER)
 set database $::env(CHECK_DB)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
@@ -23,16 +24,8 @@ if {$spef ne "" && ![file exists $spef]} {
 
 # cell views of the corner; the register files have one typical view for every corner
 source $platform/liberty_suppressions.tcl
-set libraries {}
-foreach vt $vt_flavors {
-  foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_*.lib*]] {
-    if {![string match *FAKE* $lib]} {
-      lappend libraries $lib
-    }
-  }
-}
-if {[llength $libraries] != 5 * [llength $vt_flavors]} {
-  fail "found [llength $libraries] cell libraries for $corner, expected [expr {5 * [llength $vt_flavors]}]"
+if {[catch {final_cell_libraries $corner} libraries]} {
+  fail $libraries
 }
 foreach master $macro_masters {
   lappend libraries $platform/lib/NLDM/$master.lib
