@@ -2359,7 +2359,6 @@ module gcu_tb;
     longint first_low;
     longint last_low;
     longint beat;
-    longint unsigned key;
     int held;
     int taken;
     int bound;
@@ -2375,14 +2374,8 @@ module gcu_tb;
 
     // smem_wr_ready low for 500 cycles from the 60th beat
     start = beats_accepted;
-    while (beats_accepted - start < 60) begin
-      @(negedge clk);
-      note_write();
-      if (cycle > RUN_CYCLES - 1000) begin
-        report_hang(what);
-        finish_run();
-      end
-    end
+    while (beats_accepted - start < 60)
+      tick(what, RUN_CYCLES - 1000);
     start = cycle;
     u_smem.write_low_cycles = 500;
     checks = latency_checks;
@@ -2392,14 +2385,7 @@ module gcu_tb;
       return;
     end
 
-    first_low = -1;
-    last_low = -1;
-    for (longint e = start; e <= cycle; e++)
-      if (stall_edges(e, e, 1'b1) != 0) begin
-        if (first_low < 0)
-          first_low = e;
-        last_low = e;
-      end
+    ready_low_span(start, cycle, first_low, last_low);
     if (first_low < 0 || last_low - first_low != 499)
       fail($sformatf("%s: bench stimulus: smem_wr_ready low from edge %0d to %0d, expected 500 edges", what,
                      first_low, last_low));
@@ -2408,13 +2394,9 @@ module gcu_tb;
     held = 0;
     taken = 0;
     foreach (port_write_edges[w]) begin
-      key = port_write_keys[w];
-      if (port_write_edges[w] <= last_low || key == NO_SOURCE || !beat_times.exists(key))
+      if (port_write_edges[w] <= last_low)
         continue;
-      beat = -1;
-      foreach (beat_times[key][i])
-        if (beat_times[key][i] < port_write_edges[w])
-          beat = beat_times[key][i];
+      beat = write_beat(w);
       if (beat < 0 || beat > last_low)
         continue;
       held++;
@@ -2475,6 +2457,20 @@ module gcu_tb;
     end
   endtask
 
+  // the last beat of a write's line half taken before the write, -1 when there is none
+  function automatic longint write_beat(int w);
+    longint unsigned key;
+    longint beat;
+    key = port_write_keys[w];
+    beat = -1;
+    if (key == NO_SOURCE || !beat_times.exists(key))
+      return -1;
+    foreach (beat_times[key][i])
+      if (beat_times[key][i] < port_write_edges[w])
+        beat = beat_times[key][i];
+    return beat;
+  endfunction
+
   // first and last edge with smem_wr_ready at 0 from first to last, -1 when there is none
   function automatic void ready_low_span(longint first, longint last, output longint low_from, output longint low_to);
     low_from = -1;
@@ -2487,13 +2483,22 @@ module gcu_tb;
       end
   endfunction
 
+  // 64-byte rows, each at the start of its own line, so that every half 1 makes no word
+  function automatic void send_own_lines(int rows);
+    fields_t f;
+    int unsigned values [$];
+    distinct_list(rows, 100000, values);
+    f = plain(rows, 4, 128);
+    f.pitch = 64;
+    void'(place(f, values, 0));
+    send(f);
+  endfunction
+
   // Half-0 beats alone until 250 requests are outstanding, then a stall of 640 edges with three
   // more half-0 beats and then half-1 beats alone, so that 413 halves that make no word pass
   // through while the buffer holds its words. Half-0 beats then fill the buffer.
   task automatic test_stall_wrap();
     string what;
-    fields_t f;
-    int unsigned values [$];
     longint limit;
     longint stall_from;
     longint stall_to;
@@ -2501,7 +2506,6 @@ module gcu_tb;
     longint last_low;
     longint reopen;
     longint beat;
-    longint unsigned key;
     int half0_taken;
     int half1_taken;
     int held;
@@ -2516,11 +2520,7 @@ module gcu_tb;
     u_l1.half_only = 0;
     port_write_edges.delete();
     port_write_keys.delete();
-    distinct_list(1400, 100000, values);
-    f = plain(1400, 4, 128);
-    f.pitch = 64;
-    void'(place(f, values, 0));
-    send(f);
+    send_own_lines(1400);
     limit = cycle + 20000;
     while (busy_tags < 250)
       tick(what, limit);
@@ -2564,13 +2564,9 @@ module gcu_tb;
     checked = 0;
     worst = 0;
     foreach (port_write_edges[w]) begin
-      key = port_write_keys[w];
-      if (port_write_edges[w] <= last_low || key == NO_SOURCE || !beat_times.exists(key))
+      if (port_write_edges[w] <= last_low)
         continue;
-      beat = -1;
-      foreach (beat_times[key][i])
-        if (beat_times[key][i] < port_write_edges[w])
-          beat = beat_times[key][i];
+      beat = write_beat(w);
       if (beat < 0)
         continue;
       if (beat <= last_low) begin
@@ -2599,8 +2595,6 @@ module gcu_tb;
   // line. Once the stall ends, beats must be taken again by the time the buffer has drained.
   task automatic drain_stall(int length);
     string what;
-    fields_t f;
-    int unsigned values [$];
     longint limit;
     longint start;
     longint stall_from;
@@ -2618,11 +2612,7 @@ module gcu_tb;
     calm();
     u_l1.latency_min = 3;
     u_l1.latency_max = 3;
-    distinct_list(600, 100000, values);
-    f = plain(600, 4, 128);
-    f.pitch = 64;
-    void'(place(f, values, 0));
-    send(f);
+    send_own_lines(600);
     limit = cycle + 8000;
     start = beats_accepted;
     run = 0;
