@@ -51,7 +51,8 @@ The GDS is a copy of the flow's ``final.gds``. The 13 register-file instances re
 macros' names (``fakeregfile_32x46``, ``fakeregfile_64x64``, ``fakeregfile_128x64``) that hold no
 shapes, so the top must merge the memories' layout before it is streamed out. In the abstract the
 register files lie under the block's obstructions like every other cell, and only the block's own pins
-are seen.
+are seen. The cells come from the kit's LVT, SLVT and RVT libraries (most flops are RVT), so the
+top's netlist, LVS and power analysis need all three.
 
 The parasitics are those of the sign-off run when its files are newer than the database, and are
 otherwise extracted with OpenRCX and the kit's ``rcx_patterns.rules``, with the cut resistances of the
@@ -107,9 +108,9 @@ difference between the early and the late arrival at that output. The arrivals a
 flat database with its parasitics and without derates, as the model writer sees it. The writer
 builds each table as the output driver's delay at each load plus a fixed delay, so the moved table
 keeps its dependence on the load. Apart from these tables and its library name, the early model is
-the late one. On the base revision's eco-15 database the tables move 16.5 to 40.9 ps earlier at SS,
-12.0 to 30.6 ps at TT and 9.7 to 25.2 ps at FF, in both modes, and on the strip's eco-s9 database
-16.8 to 35.9, 12.9 to 25.5 and 10.5 to 20.7 ps.
+the late one. On the base revision's eco-16 database the tables move 18.2 to 43.4 ps earlier at SS,
+13.3 to 30.0 ps at TT and 10.6 to 24.0 ps at FF, in both modes, and on the strip's eco-s10 database
+17.3 to 42.5, 12.8 to 29.4 and 10.3 to 23.3 ps.
 
 The top reads both models of a corner into that corner, the late one for setup checks and late
 arrivals and the early one for hold checks and early arrivals. For the functional mode at SS:
@@ -126,7 +127,7 @@ The functional models have no arcs of ``scan_en``, which the functional constrai
 shift models are written from the shift constraints with the 10 ns clock, in which ``scan_en`` is a
 timed input, so they add its setup and hold constraints and are otherwise the functional models.
 ``scan_en`` reaches the ``SE`` pin of every scan flop through a buffer tree, so its setup
-constraint is large, 1,708 ps at SS on the eco-15 database and 1,782 ps on the eco-s9 database. ``rst_n`` has a setup arc from its
+constraint is large, 1,705 ps at SS on the eco-16 database and 1,645 ps on the eco-s10 database. ``rst_n`` has a setup arc from its
 maximum delay, which ignores the clock latency, and the check below leaves it out.
 
 ``write_timing_model`` ignores the derates of the constraints, so the models hold the corner's timing
@@ -158,14 +159,14 @@ the models'.
 constraint of ``cmd_valid`` in the late copy, and the hold constraint of ``bar_ready`` and the
 rising early clock-to-output of ``cmd_credit`` in the early copy, each by 25 ps. Each arc is moved in
 the model that the top reads it from. The check must refuse those three arcs and no other. On the
-eco-15 database in the functional mode at SS it gave::
+eco-16 database in the functional mode at SS it gave::
 
-   FAIL liberty func SS: bar_ready hold rise: slack -186.1 ps with the model, -161.1 ps flat
-   FAIL liberty func SS: cmd_valid setup rise: slack 1063.0 ps with the model, 1088.0 ps flat
-   FAIL liberty func SS: cmd_credit early rise: slack 436.4 ps with the model, 411.7 ps flat
+   FAIL liberty func SS: bar_ready hold rise: slack -132.0 ps with the model, -107.0 ps flat
+   FAIL liberty func SS: cmd_valid setup rise: slack 1060.7 ps with the model, 1085.7 ps flat
+   FAIL liberty func SS: cmd_credit early rise: slack 421.2 ps with the model, 396.5 ps flat
    the Liberty check refused the moved arcs
 
-It refused the same three arcs, and no other, on the eco-s9 database.
+It refused the same three arcs, and no other, on the eco-s10 database.
 
 In the tables below, the late difference is the largest of the setup and late clock-to-output
 arcs, which the top takes from the late model, and the early difference the largest of the hold
@@ -173,63 +174,7 @@ and early clock-to-output arcs, taken from the early model. A positive differenc
 above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
 fewer.
 
-.. list-table:: Liberty check of the base revision: eco-15 database with the signoff-12 parasitics
-   :header-rows: 1
-   :widths: 10 10 10 22 22 16 10
-
-   * - mode
-     - corner
-     - arcs
-     - late difference (ps)
-     - early difference (ps)
-     - derated flat slack below the models' (ps)
-     - result
-   * - func
-     - SS
-     - 228
-     - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 14.8 to 28.9
-     - pass
-   * - func
-     - TT
-     - 228
-     - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 11.7 to 21.6
-     - pass
-   * - func
-     - FF
-     - 228
-     - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 10.0 to 17.9
-     - pass
-   * - shift
-     - SS
-     - 232
-     - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 14.8 to 105.8
-     - pass
-   * - shift
-     - TT
-     - 232
-     - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 11.7 to 89.2
-     - pass
-   * - shift
-     - FF
-     - 232
-     - 0.5 (``l1_rsp_ready``)
-     - -0.5 (``l1_rsp_ready``)
-     - 10.0 to 80.3
-     - pass
-
-On the eco-15 database, ``make liberty-check-bad`` refused the same three arcs and no other.
-
-.. list-table:: Liberty check of the strip revision: eco-s9 database with its sign-off parasitics
+.. list-table:: Liberty check of the base revision: eco-16 database with the signoff-14 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -244,47 +189,102 @@ On the eco-15 database, ``make liberty-check-bad`` refused the same three arcs a
      - SS
      - 228
      - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 14.3 to 28.3
+     - -0.5 (``l1_rsp_ready``)
+     - 17.1 to 31.2
      - pass
    * - func
      - TT
      - 228
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 11.5 to 21.2
+     - 0.4 (``l1_req_valid``)
+     - -0.4 (``l1_rsp_ready``)
+     - 13.3 to 24.3
      - pass
    * - func
      - FF
      - 228
      - 0.5 (``l1_req_valid``)
-     - -0.5 (``l1_req_valid``)
-     - 10.0 to 17.4
+     - -0.4 (``l1_rsp_ready``)
+     - 11.1 to 20.6
+     - pass
+   * - shift
+     - SS
+     - 232
+     - 0.5 (``l1_req_valid``)
+     - -0.5 (``l1_rsp_ready``)
+     - 16.7 to 113.4
+     - pass
+   * - shift
+     - TT
+     - 232
+     - 0.4 (``l1_req_valid``)
+     - -0.4 (``l1_rsp_ready``)
+     - 13.3 to 95.8
+     - pass
+   * - shift
+     - FF
+     - 232
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_rsp_ready``)
+     - 11.1 to 86.8
+     - pass
+
+On the eco-16 database, ``make liberty-check-bad`` refused the same three arcs and no other.
+
+.. list-table:: Liberty check of the strip revision: eco-s10 database with the signoff-s9 parasitics
+   :header-rows: 1
+   :widths: 10 10 10 22 22 16 10
+
+   * - mode
+     - corner
+     - arcs
+     - late difference (ps)
+     - early difference (ps)
+     - derated flat slack below the models' (ps)
+     - result
+   * - func
+     - SS
+     - 228
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 16.1 to 29.8
+     - pass
+   * - func
+     - TT
+     - 228
+     - 0.4 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 12.6 to 22.2
+     - pass
+   * - func
+     - FF
+     - 228
+     - 0.5 (``l1_req_valid``)
+     - -0.4 (``l1_req_valid``)
+     - 10.6 to 18.6
      - pass
    * - shift
      - SS
      - 232
      - 0.5 (``l1_req_valid``)
      - -0.4 (``l1_req_valid``)
-     - 14.3 to 108.9
+     - 15.8 to 108.0
      - pass
    * - shift
      - TT
      - 232
-     - 0.5 (``l1_req_valid``)
+     - 0.4 (``l1_req_valid``)
      - -0.4 (``l1_req_valid``)
-     - 11.5 to 92.5
+     - 12.6 to 92.7
      - pass
    * - shift
      - FF
      - 232
      - 0.5 (``l1_req_valid``)
-     - -0.5 (``l1_req_valid``)
-     - 10.0 to 84.1
+     - -0.4 (``l1_req_valid``)
+     - 10.6 to 84.8
      - pass
 
-
-In the shift mode the derated gap above 29 ps is that of the setup of ``scan_en``, whose long
+In the shift mode the derated gap above 32 ps is that of the setup of ``scan_en``, whose long
 buffer tree takes the full 5% derate.
 
 Clock
@@ -340,16 +340,16 @@ revision's final database, and ``make pin-compare`` holds every pin to the base 
      - 215.312 um
      - 215.312 um
    * - final database and its sign-off
-     - eco-15, signoff-12
-     - eco-s9, signoff-s7
+     - eco-16, signoff-14
+     - eco-s10, signoff-s9
    * - insertion delay at SS, TT and FF (own clock check, sign-off parasitics)
-     - 301.9, 236.7 and 207.4 ps
-     - 295.0, 232.7 and 198.9 ps
+     - 322.4, 258.0 and 222.8 ps
+     - 292.0, 233.9 and 207.0 ps
    * - skew at SS, TT and FF, register files' clock pins included
-     - 67.8, 51.8 and 48.0 ps
-     - 68.1, 53.6 and 44.1 ps
+     - 76.8 (over the design margin of 76), 65.4 and 57.9 ps
+     - 64.1, 55.4 and 53.5 ps
    * - static IR drop on the worse rail (sign-off command), share of the 2% limit
-     - 1.29% (9.0 mV), 65%
+     - 1.72% (12.1 mV), 86%
      - 1.24% (8.7 mV), 62%
    * - scan chains
      - 32, of 518 or 519 flops each

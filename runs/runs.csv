@@ -118,3 +118,21 @@ signoff-12,214487d,sign-off,10.2,0.0,5.1,0,0,11751,48.86,27.95,"eco-15 database;
 signoff-s6,214487d,sign-off,19.3,0.0,4.8,0,0,11740,53.82,27.69,"eco-s9 database; SIGNOFF FAIL only on its two pending rows, whose misses were gone (clock pin slew 48.6 ps, power 27.69 mW: clock 7.94, sequential 9.64, combinational 10.11); own checks pass (insertion 295.0 ps, skew 68.1 ps at SS); IR 1.24%; pins equal to release 1.0 and 0 differences from the base revision"
 signoff-s7,214487d,sign-off,19.3,0.0,4.8,0,0,11740,53.82,27.69,"eco-s9 database, signoff/pending empty; SIGNOFF PASS with --record (29; goal 27.69 of at most 28.1 mW); every figure as in signoff-s6"
 release-12,214487d,release,,,,,,,,,"eco-15 and eco-s9: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.5 ps for each revision; liberty-check-bad refuses its three arcs on both"
+bench-12,75f5fc1,bench,,,,,,,,,"release 1.3 RTL with stall_wrap and stall_drain (both failed with the finish cap undone): 12 of 12 runs; coverage 791 of 791 lines and 440 of 440 branches; mutants 27 of 30 and 18 of 20 control, the survivors of bench-11"
+synth-7,75f5fc1,synthesis,,,,,,12766,,,"68581 cells; the tracker's link-table read mapped with 3072 AND2x2 (1172 in synth-6)"
+place-11,75f5fc1,placement,0.1,0.0,,,,,,,base; 72927 cells
+place-s6,75f5fc1,placement,0.9,0.0,,,,,,,strip; 72604 cells
+cts-e10,214487d,clock tree,-149.9,-18228.7,0.8,,,,,,"base; 880 copies; 451 gates sized; 414 balance buffers in 388 chains; 3777 hold buffers; the hold repair took setup from +5.0 to -151.0 ps through hold buffers on l1_req_ready"
+cts-s12,214487d,clock tree,-67.9,-7325.4,0.8,,,,,,"strip; 999 copies; 391 gates sized; 195 balance buffers in 178 chains; 3434 hold buffers; setup +5.1 to -63.5 ps in the hold repair"
+grt-8,214487d,global route,-1.7,-1.7,8.8,0,,,,,base; after the repair at global route (-171.0 ps before it); one path
+grt-s6,214487d,global route,15.7,0.0,-4.0,0,,,,,strip; after the repair at global route (-63.7 ps before it)
+route-9,214487d,detailed route,-12.4,-12.4,-8.7,,0,,,,base; 0 violations
+route-s6,214487d,detailed route,-22.4,-23.7,-5.8,,0,,,,strip; 0 violations
+eco-16,214487d,ECO,10.4,0.0,5.2,,0,,,,"base; three rounds; 102 gates upsized and 23 hold buffers in the first, none copied"
+eco-s10,214487d,ECO,10.1,0.0,5.5,,0,,,,"strip; three rounds; 115 gates upsized, one copied and 22 hold buffers in the first"
+signoff-13,214487d,sign-off,18.0,0.0,4.7,0,0,11760,48.89,29.04,"eco-16 database before the RVT step; SIGNOFF FAIL on the power goal only (29.04 of at most 28.9 mW: clock 8.75, sequential 9.63, combinational 10.65); own clock check 76.6 ps of skew at SS against 76"
+signoff-s8,214487d,sign-off,13.4,0.0,5.5,0,0,11738,53.81,28.54,"eco-s10 database before the RVT step; SIGNOFF FAIL on the power goal only (28.54 of at most 28.1 mW: clock 8.26, sequential 9.66, combinational 10.61); own checks pass"
+signoff-14,f240342,sign-off,14.1,0.0,5.4,0,0,11760,48.89,28.38,"eco-16 with 16457 RVT flops; SIGNOFF PASS with --record (28; goal 28.38 of at most 28.9 mW: clock 8.72, sequential 9.02, combinational 10.64); own checks pass but the clock check at SS (insertion 322.4 ps, skew 76.8 ps against 76); clock pin slew 53.0 ps; IR 1.72%; 1541 pins equal to release 1.0"
+signoff-s9,f240342,sign-off,13.0,0.0,8.5,0,0,11738,53.81,27.89,"eco-s10 with 16476 RVT flops; SIGNOFF PASS with --record (29; goal 27.89 of at most 28.1 mW: clock 8.23, sequential 9.05, combinational 10.60); own checks pass (insertion 292.0 ps, skew 64.1 ps at SS); clock pin slew 54.4 ps; IR 1.24%; pins equal to release 1.0 and 0 differences from the base revision"
+bench-13,75f5fc1,bench,,,,,,,,,"bench-12's bench with the stall tests' shared steps moved into functions (no check changed): 12 of 12 runs; coverage 791 of 791 lines and 440 of 440 branches; mutants 27 of 30 and 18 of 20 control"
+release-13,f240342,release,,,,,,,,,"eco-16 and eco-s10 with RVT flops: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.5 ps for each revision; liberty-check-bad refuses its three arcs on both"

@@ -3,37 +3,40 @@
 `gcu` is the gather copy unit of a GPU shader core, one per SM. It copies tensor rows, picked by an
 index list in shared memory, from the L1 side into a tile in shared memory, and reports the bytes it
 has written to a transaction barrier. It is a flat ASAP7 block at 1.0 GHz with 13 two-port
-register-file macros and 68,906 cells after synthesis. The specification is in [doc/](doc/index.rst),
+register-file macros and 68,581 cells after synthesis. The specification is in [doc/](doc/index.rst),
 starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
-![base revision, final database of eco-15](runs/base_final_small.png)
+![base revision, final database of eco-16](runs/base_final_small.png)
 
-Release 1.2 mends two faults of the admission of L1 beats (doc/return_path.rst, Admission) and
-lays out both revisions again. Both are signed off: each passed the sign-off command, the power
-goal of release 1.1 and every own check. The strip gives up a 13.446 um band on the east edge.
+Release 1.3 caps the admission bound so that it never counts halves without a word after a write
+stall (doc/return_path.rst, Bound registers) and lays out both revisions again. Both passed the
+sign-off command with the power goal of release 1.1. The strip passed every own check. The base
+revision passed every own check but the clock check at SS, where its skew of 76.8 ps is inside
+the specification's 80 ps and 0.8 ps over the design's own margin of 76 ps. The strip gives up a
+13.446 um band on the east edge.
 
 ## Targets and results
 
-Base revision: final database of eco-15, signed off as signoff-12. Strip revision: final database
-of eco-s9, signed off as signoff-s7. Both come from the RTL of commit fa583dd and the flow of commit
-214487d. The records are [runs/release-1.2.rst](runs/release-1.2.rst),
+Base revision: final database of eco-16, signed off as signoff-14. Strip revision: final database
+of eco-s10, signed off as signoff-s9. Both come from the RTL of commit 75f5fc1 and the flow of commit
+f240342. The records are [runs/release-1.3.rst](runs/release-1.3.rst),
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
 
 | target | required | base | strip |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +10.2 ps at SS, +115.2 ps at TT, +162.2 ps at FF | setup WNS +19.3 ps at SS, +131.7 ps at TT, +178.4 ps at FF |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +14.1 ps at SS, +144.4 ps at TT, +196.3 ps at FF | setup WNS +13.0 ps at SS, +115.3 ps at TT, +171.0 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | in the SDC |
-| hold at SS, TT and FF | no violation | +13.8, +13.4 and +5.1 ps | +7.4, +6.7 and +4.8 ps |
-| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 27.95 mW (1.0: 36.11 mW, -22.6%) | 27.69 mW (1.0: 35.13 mW, -21.2%) |
-| insertion delay | at most 350 ps | 301.9 ps at SS, 236.7 ps at TT, 207.4 ps at FF | 295.0 ps at SS, 232.7 ps at TT, 198.9 ps at FF |
-| skew | at most 80 ps (design margin 76 ps) | 67.8 ps at SS, 51.8 ps at TT, 48.0 ps at FF | 68.1 ps at SS, 53.6 ps at TT, 44.1 ps at FF |
-| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 50.2 ps | 48.6 ps |
+| hold at SS, TT and FF | no violation | +16.5, +9.4 and +5.4 ps | +22.4, +16.1 and +8.5 ps |
+| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 28.38 mW (1.0: 36.11 mW, -21.4%) | 27.89 mW (1.0: 35.13 mW, -20.6%) |
+| insertion delay | at most 350 ps | 322.4 ps at SS, 258.0 ps at TT, 222.8 ps at FF | 292.0 ps at SS, 233.9 ps at TT, 207.0 ps at FF |
+| skew | at most 80 ps (design margin 76 ps) | 76.8 ps at SS (over the margin), 65.4 ps at TT, 57.9 ps at FF | 64.1 ps at SS, 55.4 ps at TT, 53.5 ps at FF |
+| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 53.0 ps | 54.4 ps |
 | slew | Liberty and SDC limits (0.32 ns) | no pin over | no pin over |
-| SLVT share | at most 32% of cells | 0.39% | 0.42% |
-| utilization | 49% base, 54% strip, within 0.5 points, final database | 48.86% | 53.82% |
+| SLVT share | at most 32% of cells | 0.64% | 0.56% |
+| utilization | 49% base, 54% strip, within 0.5 points, final database | 48.89% | 53.81% |
 | outline | die 31,800 to 31,900 um2 (base), 28,870 to 28,950 um2 (strip) | 146.124 x 217.890 um, 31,839 um2 | 132.678 x 217.890 um, 28,909 um2 |
 | pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | 1541 pins equal to release 1.0; 0 differences from the base revision |
-| static IR drop | at most 2% per rail | 1.29% (9.0 mV) at 122.6 mW | 1.24% (8.7 mV) at 122.3 mW |
+| static IR drop | at most 2% per rail | 1.72% (12.1 mV) at 123.0 mW | 1.24% (8.7 mV) at 122.5 mW |
 | DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers | passed, 0 markers |
 | scan, reset | 32 chains flushed, no unknown control output | passed | passed |
 | equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed | passed |
@@ -41,13 +44,40 @@ of eco-s9, signed off as signoff-s7. Both come from the RTL of commit fa583dd an
 | bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | 12 of 12, and 24 gate-level runs |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| cells | about 50,000 planned | 68,906 after synthesis, 72,853 after routing | 72,776 after routing |
+| cells | about 50,000 planned | 68,581 after synthesis, 73,021 after routing | 72,548 after routing |
 
 The hold figures are the worst at each corner in both modes, the shift mode timing `scan_en` as
-an input. The clock figures are those of the own clock check on the sign-off parasitics.
+an input. The clock figures are those of the own clock check on the sign-off parasitics. The
+base revision's skew at SS runs from a flop of the tracker's link table at 245.6 ps to the write clock of
+one staging-buffer register file at 322.4 ps.
 `WINDOW_LINES` is 8, the value in its range of 8 to 32 that comes nearest the planned size. The
-design is still about 38% over the planned 50,000 cells, mostly in the tracker's per-tag link and
+design is still about 37% over the planned 50,000 cells, mostly in the tracker's per-tag link and
 cost tables.
+
+## Release 1.3
+
+Release 1.3 changes one line of the admission (commit 75f5fc1). The finish bound is held to the
+staging buffer's fill plus 4, since the last word that fill counts is loaded by the coming edge
+plus fill + 2. Before, the bound counted every half that makes no word and kept its value through
+a stall, so after a long stall it could wrap and break the 8-cycle rule, and after shorter ones it
+kept admission shut while the port idled. The bench has a test for each case (`stall_wrap`,
+`stall_drain`), both seen to fail with the cap undone (doc/verification.rst, Release 1.3).
+
+The new synthesis mapped the tracker's link-table read differently, which with a larger clock
+tree took the power outside the register files to 29.04 mW (base) and 28.54 mW (strip), over the
+goals (signoff-13, signoff-s8). The finish stage now moves flops with setup slack to RVT cells of
+the same footprint (doc/plan.rst, Power): 16,457 of 16,551 flops in the base revision and 16,476
+of 16,557 in the strip, with no cell moved and no wire changed. Both revisions were built from an
+empty build folder with `make gds` for each side by side, the finish and GDS stages were run again
+after that change, and `make signoff-revision` signed them off as signoff-14 and signoff-s9.
+`--release` and the hand-off views are recorded in runs/release-1.3.rst.
+
+| power outside the register files, mW | base 1.2 | base 1.3 before RVT | base 1.3 | strip 1.2 | strip 1.3 before RVT | strip 1.3 |
+|---|---|---|---|---|---|---|
+| clock network | 8.23 | 8.75 | 8.72 | 7.94 | 8.26 | 8.23 |
+| sequential cells | 9.60 | 9.63 | 9.02 | 9.64 | 9.66 | 9.05 |
+| combinational cells | 10.12 | 10.65 | 10.64 | 10.11 | 10.61 | 10.60 |
+| total | 27.95 | 29.04 | 28.38 | 27.69 | 28.54 | 27.89 |
 
 ## Release 1.2
 
@@ -79,7 +109,7 @@ for both, the hand-off views were written again and every Liberty check passed
 | total | 36.11 | 28.38 | 27.95 | 35.13 | 28.77 | 27.69 |
 
 Release 1.0 is signoff-7 and signoff-s3, release 1.1 signoff-11 and signoff-s5 (the strip not
-signed off), release 1.2 signoff-12 and signoff-s7.
+signed off), release 1.2 signoff-12 and signoff-s7, release 1.3 signoff-14 and signoff-s9.
 
 ## Release 1.1
 
@@ -125,17 +155,20 @@ e06bd65, rebuilt both revisions to the same final netlists and DEF, signed them 
 (signoff-7 and signoff-s3) with the same figures, and `--release` passed on that build for both
 (runs/release-1.rst).
 
-Caveats of release 1.2:
+Caveats of release 1.3:
 
+- The base revision's skew at SS is 76.8 ps against the design's margin of 76 ps (the specification
+  allows 80 ps), so its own clock check fails at SS. It was 76.6 ps before the RVT step
+  (signoff-13). The ECO stage's skew target was not tightened, since that stage would have had to
+  run again.
 - Four mutants of the tracker lines that release 1.1 changed survive the bench (doc/verification.rst,
-  Release 1.1), with the cases that would catch them. Release 1.2 added only the tests of its two
-  admission fixes.
-- After a long write stall, admission reopens when the finish bound has counted down, which holds
-  every beat taken during the stall at its full cost, so the write port can idle for a while before
-  new beats are taken (doc/return_path.rst, Decision). No rule is broken. This follows from the
-  design and was not measured.
-- The strip's worst hold slack is 4.8 ps at FF and the base revision's 5.1 ps. Flat timing at the
-  SM top can read hold inside a block a few picoseconds worse than the block alone does.
+  Release 1.1), with the cases that would catch them. Releases 1.2 and 1.3 added only the tests of
+  their admission fixes.
+- The power of the tracker's link-table read depends on how synthesis maps it: 0.99 mW in release
+  1.2 and 1.61 mW in release 1.3, for the same function. The RVT step in the finish stage leaves
+  0.52 mW (base) and 0.21 mW (strip) below the goals.
+- The worst hold slack is 5.4 ps at FF in the base revision and 8.5 ps in the strip. Flat timing at
+  the SM top can read hold inside a block a few picoseconds worse than the block alone does.
 - The model of the admission protocol (doc/models.rst) defines a half's cost as the larger of its
   writes and its passes, while the RTL and the interface count its writes plus one when the leader
   has no bytes in it. The two differ where a follower makes two writes; what that means for the
@@ -150,10 +183,10 @@ Caveats of release 1.2:
 
 ## RTL freeze
 
-The RTL was frozen as of commit b319ed9, which set `WINDOW_LINES` to 8, changed for power at commit
-15ca444 (doc/plan.rst, Power), and is frozen again as of commit fa583dd, which mended the admission
-bound for two failing tests. A later RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was frozen as of commit b319ed9, which set `WINDOW_LINES` to 8. It changed for power at
+commit 15ca444 (doc/plan.rst, Power), for two failing tests of the admission bound at commit
+fa583dd and for two more at commit 75f5fc1, and is frozen again as of 75f5fc1. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -168,7 +201,7 @@ Debian package `rumur`.
                      # placement, the floorplan check (and its failing case) and signoff --early
     make synth       # synthesis at the slow corner
     make place       # floorplan, power grid, scan and placement (VARIANT=base or strip)
-    make gds         # clock tree, routing, the final database and GDS
+    make gds         # clock tree, routing, the final database (flops with slack in RVT) and GDS
     make eco         # three rounds of repair on the routed database, and their detailed routes
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
     make -j2 signoff # both revisions built to GDS side by side, then for each the sign-off
