@@ -10,15 +10,16 @@ starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
 Release 1.3 caps the admission bound so that it never counts halves without a word after a write
 stall (doc/return_path.rst, Bound registers) and lays out both revisions again. Both passed the
-sign-off command with the power goal of release 1.1. The strip passed every own check. The base
-revision passed every own check but the clock check at SS, where its skew of 76.8 ps is inside
-the specification's 80 ps and 0.8 ps over the design's own margin of 76 ps. The strip gives up a
+sign-off command with the power goal of release 1.1. The strip passed every own check and is
+signed off. The base revision is not signed off: its own clock check fails at SS (signoff/pending).
+The strip gives up a
 13.446 um band on the east edge.
 
 ## Targets and results
 
-Base revision: final database of eco-16, signed off as signoff-14. Strip revision: final database
-of eco-s10, signed off as signoff-s9. Both come from the RTL of commit 75f5fc1 and the flow of commit
+Base revision: final database of eco-16, which passed the sign-off command as signoff-14 but is not
+signed off, since its own clock check fails at SS. Strip revision: final database of eco-s10, signed
+off as signoff-s9. Both come from the RTL of commit 75f5fc1 and the flow of commit
 f240342. The records are [runs/release-1.3.rst](runs/release-1.3.rst),
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
 
@@ -109,7 +110,7 @@ for both, the hand-off views were written again and every Liberty check passed
 | total | 36.11 | 28.38 | 27.95 | 35.13 | 28.77 | 27.69 |
 
 Release 1.0 is signoff-7 and signoff-s3, release 1.1 signoff-11 and signoff-s5 (the strip not
-signed off), release 1.2 signoff-12 and signoff-s7, release 1.3 signoff-14 and signoff-s9.
+signed off), release 1.2 signoff-12 and signoff-s7, release 1.3 signoff-14 (the base not signed off) and signoff-s9.
 
 ## Release 1.1
 
@@ -157,10 +158,9 @@ e06bd65, rebuilt both revisions to the same final netlists and DEF, signed them 
 
 Caveats of release 1.3:
 
-- The base revision's skew at SS is 76.8 ps against the design's margin of 76 ps (the specification
-  allows 80 ps), so its own clock check fails at SS. It was 76.6 ps before the RVT step
-  (signoff-13). The ECO stage's skew target was not tightened, since that stage would have had to
-  run again.
+- The base revision is not signed off. Its skew at SS is 76.8 ps against the design's margin of
+  76 ps (the specification allows 80 ps), so its own clock check fails at SS, and the miss stands in
+  signoff/pending.
 - Four mutants of the tracker lines that release 1.1 changed survive the bench (doc/verification.rst,
   Release 1.1), with the cases that would catch them. Releases 1.2 and 1.3 added only the tests of
   their admission fixes.
