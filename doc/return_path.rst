@@ -274,8 +274,10 @@ The cost of a half is ``a = C + e``, where C is the number of tile words that th
 make, 0 to 4, and e is 1 when the leader has no bytes in the half. A half of cost a takes at most a
 passes and makes C words. Costs run from 1 to 5.
 
-The unit counts the outstanding halves of each cost in five 9-bit counters. A half is outstanding from
-the commit of its leader until its beat is captured.
+The unit counts the outstanding halves of each cost in five 10-bit counters. A half is outstanding from
+the commit of its leader until its beat is captured. The 256 tags hold up to 512 outstanding halves,
+all of one cost in uniform traffic, and a count must hold 512 without reading 0, so a counter has 10
+bits.
 
 .. list-table:: Count updates
    :header-rows: 1

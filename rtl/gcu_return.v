@@ -327,7 +327,7 @@ module gcu_return (
   reg cost_known;
   reg [2:0] cost_base;
   reg [2:0] cost_added;
-  reg [8:0] outstanding [1:5];
+  reg [9:0] outstanding [1:5];
   reg [2:0] cost_ceiling;
   reg [2:0] reserve_first;
   reg [2:0] reserve_second;
@@ -421,14 +421,14 @@ module gcu_return (
   always @(posedge clk) begin
     for (int v = 1; v <= 5; v = v + 1) begin
       if (reset) begin
-        outstanding[v] <= 9'd0;
+        outstanding[v] <= 10'd0;
       end else begin
         outstanding[v] <= outstanding[v]
-          + {8'd0, update_valid & (update_leader | update_move[0]) & update_cost0 == v[2:0]}
-          + {8'd0, update_valid & (update_leader | update_move[1]) & update_cost1 == v[2:0]}
-          - {8'd0, update_valid & !update_leader & update_move[0] & update_old_cost0 == v[2:0]}
-          - {8'd0, update_valid & !update_leader & update_move[1] & update_old_cost1 == v[2:0]}
-          - {8'd0, cost_known & cost_base == v[2:0]};
+          + {9'd0, update_valid & (update_leader | update_move[0]) & update_cost0 == v[2:0]}
+          + {9'd0, update_valid & (update_leader | update_move[1]) & update_cost1 == v[2:0]}
+          - {9'd0, update_valid & !update_leader & update_move[0] & update_old_cost0 == v[2:0]}
+          - {9'd0, update_valid & !update_leader & update_move[1] & update_old_cost1 == v[2:0]}
+          - {9'd0, cost_known & cost_base == v[2:0]};
       end
     end
   end
@@ -438,7 +438,7 @@ module gcu_return (
   always @(*) begin
     highest = 3'd0;
     for (int v = 1; v <= 5; v = v + 1) begin
-      if (outstanding[v] != 9'd0)
+      if (outstanding[v] != 10'd0)
         highest = v[2:0];
     end
   end
