@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bounds",
+      "+test=bounds +then=stall_uniform",
       "+test=merge",
       "+test=close_race",
       "+test=split_stall +then=stall_fill",

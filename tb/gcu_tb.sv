@@ -2667,6 +2667,110 @@ module gcu_tb;
     check_all("stall_drain");
   endtask
 
+  // halves requested whose beats have not been accepted
+  function automatic int halves_outstanding();
+    int count;
+    count = 0;
+    foreach (tag_busy[t])
+      if (tag_busy[t])
+        count += 2 - int'(tag_halves[t][0]) - int'(tag_halves[t][1]);
+    return count;
+  endfunction
+
+  // Aligned 128-byte rows, so that every half makes one word at cost 1, with smem_wr_ready low
+  // from before the descriptor. 100 edges after all 256 tags are busy, 7 writes are let through.
+  // The 7 beats that follow free 4 tags, and their requests bring 512 halves of cost 1 outstanding.
+  task automatic test_stall_uniform();
+    string what;
+    fields_t f;
+    int unsigned values [$];
+    longint limit;
+    longint start;
+    longint beats_before;
+    longint writes_before;
+    longint beat_counts [$];
+    longint write_counts [$];
+    longint full_edge;
+    longint release_from;
+    longint release_to;
+    longint elapsed;
+    longint taken;
+    longint most_held;
+    int most_halves;
+    int released;
+    bit beat;
+    what = "stall_uniform";
+    calm();
+    u_l1.latency_min = 3;
+    u_l1.latency_max = 3;
+    u_smem.write_hold_low = 1'b1;
+    distinct_list(700, 100000, values);
+    f = plain(700, 8, 128);
+    void'(place(f, values, 0));
+    send(f);
+
+    // beats accepted and writes done, by edge from the start
+    start = cycle;
+    beats_before = beats_accepted;
+    writes_before = writes_done;
+    beat_counts.push_back(0);
+    write_counts.push_back(0);
+    limit = cycle + 20000;
+    full_edge = -1;
+    release_from = -1;
+    release_to = -1;
+    most_held = 0;
+    most_halves = 0;
+    while (release_to < 0 || !idle()) begin
+      tick(what, limit);
+      elapsed = cycle - start;
+      beat_counts.push_back(beats_accepted - beats_before);
+      write_counts.push_back(writes_done - writes_before);
+      beat = beat_counts[elapsed] != beat_counts[elapsed - 1];
+      if (beat_counts[elapsed] - write_counts[elapsed] > most_held)
+        most_held = beat_counts[elapsed] - write_counts[elapsed];
+
+      // A beat admitted under a stall at edge -2 was decided with the beats up to edge -3 folded
+      // in and the two after them undecided. Three of the words taken and not yet written may be
+      // past the staging buffer, in its read register and the write port's two registers.
+      if (elapsed >= 3 && beat && stall_edges(cycle - 2, cycle - 2) != 0) begin
+        taken = beat_counts[elapsed - 3] - write_counts[elapsed - 2] - 3;
+        if (128 - taken < 5)
+          fail($sformatf("%s: beat accepted with %0d of the 128 staging entries free, admission must stay shut while fewer than 5 are free (c = 1)",
+                         what, 128 - taken));
+      end
+
+      // 7 edges of smem_wr_ready at 1, then 300 at 0
+      if (full_edge < 0 && busy_tags == 256)
+        full_edge = cycle;
+      if (full_edge >= 0 && release_from < 0 && cycle == full_edge + 100) begin
+        u_smem.write_hold_low = 1'b0;
+        release_from = cycle + 2;
+      end
+      if (release_from >= 0 && release_to < 0 && cycle == release_from + 5) begin
+        u_smem.write_low_cycles = 300;
+        release_to = cycle + 1;
+      end
+
+      // a request and a beat at one edge count as both outstanding
+      if (release_to >= 0 && cycle > release_to && cycle <= release_to + 300
+          && halves_outstanding() + int'(beat) > most_halves)
+        most_halves = halves_outstanding() + int'(beat);
+    end
+
+    released = int'(write_counts[release_to - start] - write_counts[release_from - start - 1]);
+    $display("%s: all tags busy at edge %0d, %0d writes from edge %0d to %0d, then at most %0d halves outstanding; at most %0d words taken and not yet written",
+             what, full_edge, released, release_from, release_to, most_halves, most_held);
+    if (released != 7 || stall_edges(release_from - 1, release_from - 1) != 1
+        || stall_edges(release_to + 1, release_to + 300) != 300)
+      fail($sformatf("%s: bench stimulus: %0d writes from edge %0d to %0d, expected 7 between write stalls",
+                     what, released, release_from, release_to));
+    if (most_halves != 512)
+      fail($sformatf("%s: bench stimulus: at most %0d halves outstanding after the 7 writes, expected 512",
+                     what, most_halves));
+    check_all(what);
+  endtask
+
   initial begin
     int seed;
     rst_n = 1'b0;
@@ -2752,6 +2856,7 @@ module gcu_tb;
       "stall_fill": test_stall_fill();
       "stall_wrap": test_stall_wrap();
       "stall_drain": test_stall_drain();
+      "stall_uniform": test_stall_uniform();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

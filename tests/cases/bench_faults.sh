@@ -12,6 +12,7 @@ cases=(
   "fill_by_cost|build|rtl/gcu_return.v|415|fill <= fill_known[7:0] - {7'd0, empty_pass} - {7'd0, buffer_pop};|fill <= fill_known[7:0] - {7'd0, buffer_pop};|stall_fill|stall_fill, 64-byte rows: .* words held through the stall"
   "finish_wrap|build|rtl/gcu_return.v|414|finish <= finish_step < finish_cap ? finish_step : finish_cap;|finish <= finish_step;|stall_wrap|8-cycle rule: write to word"
   "finish_drain|build|rtl/gcu_return.v|414|finish <= finish_step < finish_cap ? finish_step : finish_cap;|finish <= finish_step;|stall_drain|stall_drain, stall of [0-9]* cycles: the write port idled for [0-9]* edges in a row"
+  "count_wrap|build|rtl/gcu_return.v|330|reg [9:0] outstanding [1:5];|reg [8:0] outstanding [1:5];|stall_uniform|stall_uniform: beat accepted with [0-9]* of the 128 staging entries free"
   "depth_range|read|rtl/gcu.v|2|parameter WINDOW_LINES = 8|parameter WINDOW_LINES = 40|merge|WINDOW_LINES of rtl/gcu.v read as 40, outside 8 to 32"
   "depth_mismatch|read|rtl/gcu.v|2|parameter WINDOW_LINES = 8|parameter WINDOW_LINES = 9|merge|window edge: line .* requested 2 times, expected 1"
 )
