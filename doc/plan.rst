@@ -740,8 +740,9 @@ specification's limits, and the ECO stage works to them:
 
 A gate is upsized while its worst register reads over 60 ps at SS (about 49 ps at TT), and a gate at
 the strongest size is copied above 68 ps at SS (55 ps at TT). No register may be clocked more than
-78 ps of late-derated arrival before the latest at SS, which is 74.3 ps midway between the early
-and late arrival, as the skew is judged, and 1.7 ps inside the 76 ps margin.
+75 ps of late-derated arrival before the latest at SS, which is 71.4 ps midway between the early
+and late arrival, as the skew is judged, and 4.6 ps inside the 76 ps margin. The sign-off
+extraction reads the skew up to 2.5 ps above the ECO stage's own.
 
 Power report
 ~~~~~~~~~~~~

@@ -225,10 +225,11 @@ utl::info FLW 74 "$copied clock gates copied for the slew at their registers"
 # Skew. The design's own margin is 76 ps at SS between the latest and the earliest register
 # clock (the limit is 80), each taken midway between its early and late derated arrival. This
 # session reads late arrivals, 1.05 times the delay without derate, where the midway value is 1.0 times
-# it, so 78 ps here is 74.3 ps there. Every clock leaf driver, gate or buffer, whose earliest
-# register arrives more than 78 ps before the latest gets delay buffers in front of its clock
-# input, one at a time, while its latest register stays at least 2 ps before the latest of the
-# block.
+# it, so 75 ps here is 71.4 ps there. The sign-off extraction reads the skew up to 2.5 ps above
+# this session's, so the target keeps 4.6 ps of the margin in hand. Every clock leaf driver, gate
+# or buffer, whose earliest register arrives more than 75 ps before the latest gets delay buffers
+# in front of its clock input, one at a time, while its latest register stays at least 2 ps before
+# the latest of the block.
 proc leaf_driver_pins {inst} {
   set pins {}
   foreach output [$inst getITerms] {
@@ -260,7 +261,7 @@ foreach pin [all_registers -clock_pins] {
     set latest_clock $arrival
   }
 }
-set earliest_allowed [expr {$latest_clock - 78.0}]
+set earliest_allowed [expr {$latest_clock - 75.0}]
 utl::info FLW 78 [format "latest register clock %.1f ps at SS, so no register before %.1f ps" \
   $latest_clock $earliest_allowed]
 # A delay buffer loads the parent net less than the gate it stands for, so its siblings arrive
