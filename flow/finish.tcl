@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # An RVT flop draws about 6% less internal power than its LVT twin on the same footprint and pins,
 # so the swap needs no new placement or routing. Its clock-to-output is 18 to 25 ps longer at SS, so
 # only flops with 30 ps of setup slack at every data pin move, and a flop that still ends a path under
-# 12 ps of setup or 5 ps of hold goes back.
+# 12 ps of setup or 5 ps of hold goes back. Its output is also weaker, so a flop whose output net
+# then has a pin over 310 ps of slew at SS goes back too, 10 ps inside the 320 ps limit.
 foreach {corner tag} {slow SS fast FF} {
   foreach lib [final_cell_libraries $tag R] {
     read_liberty -corner $corner $lib
@@ -30,6 +31,19 @@ proc pin_slacks {inst} {
     lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
   }
   return $slacks
+}
+
+proc output_slew {inst} {
+  set worst 0.0
+  foreach term {QN Q} {
+    set output [$inst findITerm $term]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
 }
 
 set db [ord::get_db]
@@ -60,12 +74,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach inst $moved {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_R $master]} continue
+    set short [expr {[output_slew $inst] > 310.0}]
     foreach {setup hold} [pin_slacks $inst] {
       if {$setup ne "INF" && $setup < 12.0 || $hold ne "INF" && $hold < 5.0} {
-        $inst swapMaster [$db findMaster [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]]
-        incr back
-        break
+        set short 1
       }
+    }
+    if {$short} {
+      $inst swapMaster [$db findMaster [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]]
+      incr back
     }
   }
   if {$back == 0} break
@@ -79,6 +96,7 @@ foreach inst $moved {
 }
 utl::info FLW 121 "$kept of [llength $flops] flops in RVT"
 report_corners "after the RVT flops"
+report_check_types -max_slew -violators
 
 global_connect
 check_placement -verbose
