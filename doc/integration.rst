@@ -8,7 +8,7 @@ comes from the SM spine at the north end of the east edge.
 Hand-off views
 --------------
 
-Each revision is handed over as its final database with these views, which ``make views`` builds
+Each revision is handed over as a signed-off database with these views, which ``make views`` builds
 from the routed database (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``) into
 ``build/gcu/VARIANT/views``. A view is built again when the content of its inputs changes.
 
@@ -108,9 +108,9 @@ difference between the early and the late arrival at that output. The arrivals a
 flat database with its parasitics and without derates, as the model writer sees it. The writer
 builds each table as the output driver's delay at each load plus a fixed delay, so the moved table
 keeps its dependence on the load. Apart from these tables and its library name, the early model is
-the late one. On the base revision's eco-16 database the tables move 18.2 to 43.4 ps earlier at SS,
-13.3 to 30.0 ps at TT and 10.6 to 24.0 ps at FF, in both modes, and on the strip's eco-s10 database
-17.3 to 42.5, 12.8 to 29.4 and 10.3 to 23.3 ps.
+the late one. On the base revision's eco-17 database the tables move 15.1 to 41.1 ps earlier at SS,
+10.9 to 28.3 ps at TT and 8.8 to 22.5 ps at FF, in both modes, and on the strip's eco-s11 database
+16.7 to 40.2, 12.7 to 28.5 and 10.2 to 23.3 ps.
 
 The top reads both models of a corner into that corner, the late one for setup checks and late
 arrivals and the early one for hold checks and early arrivals. For the functional mode at SS:
@@ -127,7 +127,7 @@ The functional models have no arcs of ``scan_en``, which the functional constrai
 shift models are written from the shift constraints with the 10 ns clock, in which ``scan_en`` is a
 timed input, so they add its setup and hold constraints and are otherwise the functional models.
 ``scan_en`` reaches the ``SE`` pin of every scan flop through a buffer tree, so its setup
-constraint is large, 1,705 ps at SS on the eco-16 database and 1,645 ps on the eco-s10 database. ``rst_n`` has a setup arc from its
+constraint is large, 1,608 ps at SS on the eco-17 database and 1,709 ps on the eco-s11 database. ``rst_n`` has a setup arc from its
 maximum delay, which ignores the clock latency, and the check below leaves it out.
 
 ``write_timing_model`` ignores the derates of the constraints, so the models hold the corner's timing
@@ -159,14 +159,14 @@ the models'.
 constraint of ``cmd_valid`` in the late copy, and the hold constraint of ``bar_ready`` and the
 rising early clock-to-output of ``cmd_credit`` in the early copy, each by 25 ps. Each arc is moved in
 the model that the top reads it from. The check must refuse those three arcs and no other. On the
-eco-16 database in the functional mode at SS it gave::
+eco-17 database in the functional mode at SS it gave::
 
-   FAIL liberty func SS: bar_ready hold rise: slack -132.0 ps with the model, -107.0 ps flat
-   FAIL liberty func SS: cmd_valid setup rise: slack 1060.7 ps with the model, 1085.7 ps flat
-   FAIL liberty func SS: cmd_credit early rise: slack 421.2 ps with the model, 396.5 ps flat
+   FAIL liberty func SS: bar_ready hold rise: slack -160.0 ps with the model, -135.0 ps flat
+   FAIL liberty func SS: cmd_valid setup rise: slack 1007.3 ps with the model, 1032.3 ps flat
+   FAIL liberty func SS: cmd_credit early rise: slack 383.3 ps with the model, 358.6 ps flat
    the Liberty check refused the moved arcs
 
-It refused the same three arcs, and no other, on the eco-s10 database.
+It refused the same three arcs, and no other, on the eco-s11 database.
 
 In the tables below, the late difference is the largest of the setup and late clock-to-output
 arcs, which the top takes from the late model, and the early difference the largest of the hold
@@ -174,7 +174,7 @@ and early clock-to-output arcs, taken from the early model. A positive differenc
 above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
 fewer.
 
-.. list-table:: Liberty check of the base revision: eco-16 database with the signoff-14 parasitics
+.. list-table:: Liberty check of the base revision: eco-17 database with the signoff-16 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -188,49 +188,49 @@ fewer.
    * - func
      - SS
      - 228
-     - 0.5 (``l1_req_valid``)
-     - -0.5 (``l1_rsp_ready``)
-     - 17.1 to 31.2
+     - 0.4 (``l1_req_tag[0]``)
+     - -0.4 (``l1_req_tag[0]``)
+     - 15.4 to 29.5
      - pass
    * - func
      - TT
      - 228
-     - 0.4 (``l1_req_valid``)
-     - -0.4 (``l1_rsp_ready``)
-     - 13.3 to 24.3
+     - 0.4 (``l1_req_tag[0]``)
+     - -0.3 (``l1_req_tag[0]``)
+     - 12.3 to 22.5
      - pass
    * - func
      - FF
      - 228
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_rsp_ready``)
-     - 11.1 to 20.6
+     - 0.4 (``l1_req_tag[0]``)
+     - -0.4 (``l1_req_tag[0]``)
+     - 10.5 to 18.8
      - pass
    * - shift
      - SS
      - 232
-     - 0.5 (``l1_req_valid``)
-     - -0.5 (``l1_rsp_ready``)
-     - 16.7 to 113.4
+     - 0.4 (``l1_req_tag[0]``)
+     - -0.4 (``l1_req_tag[0]``)
+     - 14.5 to 106.8
      - pass
    * - shift
      - TT
      - 232
-     - 0.4 (``l1_req_valid``)
-     - -0.4 (``l1_rsp_ready``)
-     - 13.3 to 95.8
+     - 0.4 (``l1_req_tag[0]``)
+     - -0.3 (``l1_req_tag[0]``)
+     - 11.8 to 90.9
      - pass
    * - shift
      - FF
      - 232
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_rsp_ready``)
-     - 11.1 to 86.8
+     - 0.4 (``l1_req_tag[0]``)
+     - -0.4 (``l1_req_tag[0]``)
+     - 10.4 to 82.8
      - pass
 
-On the eco-16 database, ``make liberty-check-bad`` refused the same three arcs and no other.
+On the eco-17 database, ``make liberty-check-bad`` refused the same three arcs and no other.
 
-.. list-table:: Liberty check of the strip revision: eco-s10 database with the signoff-s9 parasitics
+.. list-table:: Liberty check of the strip revision: eco-s11 database with the signoff-s11 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -244,44 +244,44 @@ On the eco-16 database, ``make liberty-check-bad`` refused the same three arcs a
    * - func
      - SS
      - 228
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 16.1 to 29.8
+     - 0.5 (``smem_wr_be[63]``)
+     - -0.5 (``smem_wr_be[63]``)
+     - 13.6 to 29.8
      - pass
    * - func
      - TT
      - 228
-     - 0.4 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 12.6 to 22.2
+     - 0.5 (``smem_wr_be[63]``)
+     - -0.5 (``smem_wr_be[63]``)
+     - 10.9 to 23.3
      - pass
    * - func
      - FF
      - 228
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 10.6 to 18.6
+     - 0.5 (``smem_wr_be[63]``)
+     - -0.5 (``smem_wr_be[63]``)
+     - 9.6 to 19.7
      - pass
    * - shift
      - SS
      - 232
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 15.8 to 108.0
+     - 0.5 (``smem_wr_be[63]``)
+     - -0.5 (``smem_wr_be[63]``)
+     - 13.6 to 113.4
      - pass
    * - shift
      - TT
      - 232
-     - 0.4 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 12.6 to 92.7
+     - 0.5 (``smem_wr_be[63]``)
+     - -0.5 (``smem_wr_be[63]``)
+     - 10.9 to 97.6
      - pass
    * - shift
      - FF
      - 232
-     - 0.5 (``l1_req_valid``)
-     - -0.4 (``l1_req_valid``)
-     - 10.6 to 84.8
+     - 0.5 (``smem_wr_be[63]``)
+     - -0.5 (``smem_wr_be[63]``)
+     - 8.6 to 89.6
      - pass
 
 In the shift mode the derated gap above 32 ps is that of the setup of ``scan_en``, whose long
@@ -340,17 +340,17 @@ revision's final database, and ``make pin-compare`` holds every pin to the base 
      - 215.312 um
      - 215.312 um
    * - final database and its sign-off
-     - eco-16, signoff-14
-     - eco-s10, signoff-s9
+     - eco-17, signoff-16
+     - eco-s11, signoff-s11
    * - insertion delay at SS, TT and FF (own clock check, sign-off parasitics)
-     - 322.4, 258.0 and 222.8 ps
-     - 292.0, 233.9 and 207.0 ps
+     - 296.2, 230.7 and 202.5 ps
+     - 286.9, 229.8 and 202.6 ps
    * - skew at SS, TT and FF, register files' clock pins included
-     - 76.8 (over the design margin of 76), 65.4 and 57.9 ps
-     - 64.1, 55.4 and 53.5 ps
+     - 63.7, 45.9 and 42.2 ps
+     - 55.0, 44.7 and 45.3 ps
    * - static IR drop on the worse rail (sign-off command), share of the 2% limit
-     - 1.72% (12.1 mV), 86%
-     - 1.24% (8.7 mV), 62%
+     - 1.20% (8.4 mV), 60%
+     - 1.66% (11.6 mV), 83%
    * - scan chains
      - 32, of 518 or 519 flops each
      - 32, of 518 or 519 flops each

@@ -707,7 +707,8 @@ The changes, with the report each rests on:
 #. Finish stage (release 1.3). An RVT flop draws about 6% less internal power than the LVT flop of
    the same footprint, and its clock-to-output is 18 to 25 ps longer at SS. Every flop whose data
    pins all have 30 ps of setup and 5 ps of hold slack is moved to RVT, and one that then ends a
-   path under 12 ps of setup or 5 ps of hold slack is moved back. No cell moves and no wire changes.
+   path under 12 ps of setup or 5 ps of hold slack, or whose weaker output drives a pin of its net
+   over 310 ps of slew at SS, is moved back. No cell moves and no wire changes.
    The new synthesis of release 1.3 mapped the tracker's link-table read differently and added about
    1 mW to the groups above (runs/release-1.3.rst), which this step takes back.
 
@@ -845,5 +846,7 @@ The RTL was first frozen as of commit ``b319ed9``, which set ``WINDOW_LINES`` to
 nearest its planned size (see Sizing parameter). Release 1.1 changed it for power, for the reasons
 of runs/power-1.rst given above, as of commit ``15ca444``. Release 1.2 mended the admission bound
 for two failing tests (:doc:`return_path`, Admission) as of commit ``fa583dd``. Release 1.3 capped the
-finish bound for two more, and the RTL is frozen again as of commit ``75f5fc1``. A later RTL change needs a reason from a report, a review or a failing test, and the
+finish bound for two more, as of commit ``75f5fc1``. Release 1.4 widened the counts of outstanding
+halves for one more (:doc:`return_path`, Costs), and the RTL is frozen again as of commit
+``0b54974``. A later RTL change needs a reason from a report, a review or a failing test, and the
 strip revision is built from this netlist.

@@ -136,3 +136,19 @@ signoff-14,f240342,sign-off,14.1,0.0,5.4,0,0,11760,48.89,28.38,"eco-16 with 1645
 signoff-s9,f240342,sign-off,13.0,0.0,8.5,0,0,11738,53.81,27.89,"eco-s10 with 16476 RVT flops; SIGNOFF PASS with --record (29; goal 27.89 of at most 28.1 mW: clock 8.23, sequential 9.05, combinational 10.60); own checks pass (insertion 292.0 ps, skew 64.1 ps at SS); clock pin slew 54.4 ps; IR 1.24%; pins equal to release 1.0 and 0 differences from the base revision"
 bench-13,75f5fc1,bench,,,,,,,,,"bench-12's bench with the stall tests' shared steps moved into functions (no check changed): 12 of 12 runs; coverage 791 of 791 lines and 440 of 440 branches; mutants 27 of 30 and 18 of 20 control"
 release-13,f240342,release,,,,,,,,,"eco-16 and eco-s10 with RVT flops: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.5 ps for each revision; liberty-check-bad refuses its three arcs on both"
+bench-14,2dab6b6,bench,,,,,,,,,"stall_uniform added after bounds (512 outstanding halves of cost 1 through a write stall): 12 of 12 runs; coverage 791 of 791 lines and 440 of 440 branches; mutants 28 of 30 (2 others proved equivalent) and 18 of 20 control"
+synth-8,0b54974,synthesis,,,,,,12791,,,"68828 cells; outstanding-half counts of 10 bits; 3746 AND2x2 (4758 in synth-7)"
+place-12,05aeca9,placement,0.0,0.0,,,,,,,base; 73277 cells
+place-s7,05aeca9,placement,1.5,0.0,,,,,,,strip; 72975 cells
+cts-e11,05aeca9,clock tree,-76.0,-8875.9,5.0,,,,,,"base; 804 copies; 382 gates sized; 281 balance buffers in 257 chains; 3314 hold buffers; setup +5.2 to -75.9 ps in the hold repair"
+cts-s13,05aeca9,clock tree,-12.5,-21.4,7.6,,,,,,"strip; 832 copies; 457 gates sized; 213 balance buffers in 199 chains; 2849 hold buffers; setup +5.5 to -14.2 ps in the hold repair"
+grt-9,05aeca9,global route,10.3,0.0,9.7,0,,,,,base; after the repair at global route (-92.0 ps before it); 290 hold buffers
+grt-s7,05aeca9,global route,15.3,0.0,8.1,0,,,,,strip; after the repair at global route (-31.5 ps before it); 503 hold buffers
+route-10,05aeca9,detailed route,-24.0,-24.0,-13.4,,0,,,,base; 0 violations
+route-s7,05aeca9,detailed route,-0.3,-0.3,-8.1,,0,,,,strip; 0 violations
+eco-17,05aeca9,ECO,14.1,0.0,5.0,,0,,,,"base; three rounds; 96 gates upsized, one skew delay buffer (75 ps target) and 6 hold buffers in the first, one hold buffer in the second"
+eco-s11,05aeca9,ECO,12.9,0.0,5.1,,0,,,,"strip; three rounds; 111 gates upsized, one copied and 6 hold buffers in the first, 2 hold buffers in the second"
+signoff-15,05aeca9,sign-off,12.8,0.0,12.1,0,0,11694,48.67,26.76,"eco-17 with 16531 RVT flops; SIGNOFF FAIL on the electrical check only: 25 pins over 0.32 ns of slew at SS on the output nets of three RVT flops (worst output5263/A 0.3589 ns); own checks pass (insertion 296.2 ps, skew 63.7 ps at SS)"
+signoff-s10,05aeca9,sign-off,12.2,0.0,5.4,0,0,11684,53.62,26.71,"eco-s11 with 16508 RVT flops; SIGNOFF FAIL on the electrical check only: 15 pins over 0.32 ns of slew at SS on the output net of one RVT flop (worst place4066/A 0.3296 ns); own checks pass (insertion 286.9 ps, skew 55.0 ps at SS)"
+signoff-16,b1f513b,sign-off,12.8,0.0,12.1,0,0,11694,48.67,26.76,"eco-17 with 16528 RVT flops; SIGNOFF PASS with --record (28; goal 26.76 of at most 28.9 mW: clock 8.09, sequential 9.02, combinational 9.64); own checks pass (insertion 296.2 ps, skew 63.7 ps at SS); clock pin slew 49.0 ps; IR 1.20%; 1541 pins equal to release 1.0"
+signoff-s11,b1f513b,sign-off,12.2,0.0,5.4,0,0,11684,53.62,26.71,"eco-s11 with 16506 RVT flops; SIGNOFF PASS with --record (29; goal 26.71 of at most 28.1 mW: clock 7.87, sequential 9.07, combinational 9.77); own checks pass (insertion 286.9 ps, skew 55.0 ps at SS); clock pin slew 48.2 ps; IR 1.66%; pins equal to release 1.0 and 0 differences from the base revision"

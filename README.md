@@ -3,57 +3,73 @@
 `gcu` is the gather copy unit of a GPU shader core, one per SM. It copies tensor rows, picked by an
 index list in shared memory, from the L1 side into a tile in shared memory, and reports the bytes it
 has written to a transaction barrier. It is a flat ASAP7 block at 1.0 GHz with 13 two-port
-register-file macros and 68,581 cells after synthesis. The specification is in [doc/](doc/index.rst),
+register-file macros and 68,828 cells after synthesis. The specification is in [doc/](doc/index.rst),
 starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
-![base revision, final database of eco-16](runs/base_final_small.png)
+![base revision, final database of eco-17](runs/base_final_small.png)
 
-Release 1.3 caps the admission bound so that it never counts halves without a word after a write
-stall (doc/return_path.rst, Bound registers) and lays out both revisions again. Both passed the
-sign-off command with the power goal of release 1.1. The strip passed every own check and is
-signed off. The base revision is not signed off: its own clock check fails at SS (signoff/pending).
-The strip gives up a
-13.446 um band on the east edge.
+Release 1.4 counts the outstanding halves of each cost in 10 bits, since the 256 tags hold 512
+halves of one cost and a 9-bit count read 0 there (doc/return_path.rst, Costs), and lays out both
+revisions again. Both are signed off: each passed the sign-off command, with the power goal of
+release 1.1, and every own check. The strip gives up a 13.446 um band on the east edge.
 
 ## Targets and results
 
-Base revision: final database of eco-16, which passed the sign-off command as signoff-14 but is not
-signed off, since its own clock check fails at SS. Strip revision: final database of eco-s10, signed
-off as signoff-s9. Both come from the RTL of commit 75f5fc1 and the flow of commit
-f240342. The records are [runs/release-1.3.rst](runs/release-1.3.rst),
+Base revision: final database of eco-17, signed off as signoff-16. Strip revision: final database
+of eco-s11, signed off as signoff-s11. Both come from the RTL of commit 0b54974 and the flow of
+commit b1f513b. The records are [runs/release-1.4.rst](runs/release-1.4.rst),
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
 
 | target | required | base | strip |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +14.1 ps at SS, +144.4 ps at TT, +196.3 ps at FF | setup WNS +13.0 ps at SS, +115.3 ps at TT, +171.0 ps at FF |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +12.8 ps at SS, +107.3 ps at TT, +147.7 ps at FF | setup WNS +12.2 ps at SS, +100.8 ps at TT, +132.5 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | in the SDC |
-| hold at SS, TT and FF | no violation | +16.5, +9.4 and +5.4 ps | +22.4, +16.1 and +8.5 ps |
-| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 28.38 mW (1.0: 36.11 mW, -21.4%) | 27.89 mW (1.0: 35.13 mW, -20.6%) |
-| insertion delay | at most 350 ps | 322.4 ps at SS, 258.0 ps at TT, 222.8 ps at FF | 292.0 ps at SS, 233.9 ps at TT, 207.0 ps at FF |
-| skew | at most 80 ps (design margin 76 ps) | 76.8 ps at SS (over the margin), 65.4 ps at TT, 57.9 ps at FF | 64.1 ps at SS, 55.4 ps at TT, 53.5 ps at FF |
-| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 53.0 ps | 54.4 ps |
+| hold at SS, TT and FF | no violation | +29.4, +19.8 and +12.1 ps | +10.1, +13.0 and +5.4 ps |
+| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 26.76 mW (1.0: 36.11 mW, -25.9%) | 26.71 mW (1.0: 35.13 mW, -24.0%) |
+| insertion delay | at most 350 ps | 296.2 ps at SS, 230.7 ps at TT, 202.5 ps at FF | 286.9 ps at SS, 229.8 ps at TT, 202.6 ps at FF |
+| skew | at most 80 ps (design margin 76 ps) | 63.7 ps at SS, 45.9 ps at TT, 42.2 ps at FF | 55.0 ps at SS, 44.7 ps at TT, 45.3 ps at FF |
+| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 49.0 ps | 48.2 ps |
 | slew | Liberty and SDC limits (0.32 ns) | no pin over | no pin over |
-| SLVT share | at most 32% of cells | 0.64% | 0.56% |
-| utilization | 49% base, 54% strip, within 0.5 points, final database | 48.89% | 53.81% |
+| SLVT share | at most 32% of cells | 0.45% | 0.43% |
+| utilization | 49% base, 54% strip, within 0.5 points, final database | 48.67% | 53.62% |
 | outline | die 31,800 to 31,900 um2 (base), 28,870 to 28,950 um2 (strip) | 146.124 x 217.890 um, 31,839 um2 | 132.678 x 217.890 um, 28,909 um2 |
 | pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | 1541 pins equal to release 1.0; 0 differences from the base revision |
-| static IR drop | at most 2% per rail | 1.72% (12.1 mV) at 123.0 mW | 1.24% (8.7 mV) at 122.5 mW |
+| static IR drop | at most 2% per rail | 1.20% (8.4 mV) at 121.4 mW | 1.66% (11.6 mV) at 121.3 mW |
 | DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers | passed, 0 markers |
 | scan, reset | 32 chains flushed, no unknown control output | passed | passed |
 | equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed | passed |
 | `gather4_cycles` | at most 8.0 | 8.0 | 8.0 |
 | bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | 12 of 12, and 24 gate-level runs |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| cells | about 50,000 planned | 68,581 after synthesis, 73,021 after routing | 72,548 after routing |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| cells | about 50,000 planned | 68,828 after synthesis, 72,487 after routing | 72,346 after routing |
 
 The hold figures are the worst at each corner in both modes, the shift mode timing `scan_en` as
-an input. The clock figures are those of the own clock check on the sign-off parasitics. The
-base revision's skew at SS runs from a flop of the tracker's link table at 245.6 ps to the write clock of
-one staging-buffer register file at 322.4 ps.
+an input. The clock figures are those of the own clock check on the sign-off parasitics.
 `WINDOW_LINES` is 8, the value in its range of 8 to 32 that comes nearest the planned size. The
-design is still about 37% over the planned 50,000 cells, mostly in the tracker's per-tag link and
+design is still about 38% over the planned 50,000 cells, mostly in the tracker's per-tag link and
 cost tables.
+
+## Release 1.4
+
+Release 1.4 changes the width of the five counters of outstanding halves by cost from 9 to 10 bits
+(commit 0b54974). With all 512 outstanding halves of cost 1, the 9-bit count read 0, and during a
+write stall admission let beats into a full staging buffer, so one tile word was lost and another
+written twice. The bench's new test `stall_uniform` fails on 9-bit counts and passes on 10-bit
+ones at both window depths (doc/verification.rst). The ECO stage's skew target is 75 ps
+late-derated (71.4 ps midway at SS), and the finish stage moves an RVT flop back to LVT when its
+weaker output drives a pin over 310 ps of slew, since signoff-15 and signoff-s10 found 25 and 15
+pins over the 320 ps limit on such nets. Both revisions were built from an empty build folder with
+`make gds` for each side by side, the finish and GDS stages were run again after that change, and
+`make signoff-revision` signed them off as signoff-16 and signoff-s11. `--release` and the hand-off
+views are recorded in runs/release-1.4.rst.
+
+| power outside the register files, mW | base 1.3 | base 1.4 | strip 1.3 | strip 1.4 |
+|---|---|---|---|---|
+| clock network | 8.72 | 8.09 | 8.23 | 7.87 |
+| sequential cells | 9.02 | 9.02 | 9.05 | 9.07 |
+| combinational cells | 10.64 | 9.64 | 10.60 | 9.77 |
+| total | 28.38 | 26.76 | 27.89 | 26.71 |
 
 ## Release 1.3
 
@@ -70,8 +86,10 @@ goals (signoff-13, signoff-s8). The finish stage now moves flops with setup slac
 the same footprint (doc/plan.rst, Power): 16,457 of 16,551 flops in the base revision and 16,476
 of 16,557 in the strip, with no cell moved and no wire changed. Both revisions were built from an
 empty build folder with `make gds` for each side by side, the finish and GDS stages were run again
-after that change, and `make signoff-revision` signed them off as signoff-14 and signoff-s9.
-`--release` and the hand-off views are recorded in runs/release-1.3.rst.
+after that change, and `make signoff-revision` ran as signoff-14 and signoff-s9. Both passed the
+sign-off command. The base revision was not signed off, since its own clock check failed at SS
+with 76.8 ps of skew against 76 ps. `--release` and the hand-off views are recorded in
+runs/release-1.3.rst.
 
 | power outside the register files, mW | base 1.2 | base 1.3 before RVT | base 1.3 | strip 1.2 | strip 1.3 before RVT | strip 1.3 |
 |---|---|---|---|---|---|---|
@@ -110,7 +128,8 @@ for both, the hand-off views were written again and every Liberty check passed
 | total | 36.11 | 28.38 | 27.95 | 35.13 | 28.77 | 27.69 |
 
 Release 1.0 is signoff-7 and signoff-s3, release 1.1 signoff-11 and signoff-s5 (the strip not
-signed off), release 1.2 signoff-12 and signoff-s7, release 1.3 signoff-14 (the base not signed off) and signoff-s9.
+signed off), release 1.2 signoff-12 and signoff-s7, release 1.3 signoff-14 (the base not signed off) and signoff-s9, release 1.4 signoff-16 and
+signoff-s11.
 
 ## Release 1.1
 
@@ -156,19 +175,18 @@ e06bd65, rebuilt both revisions to the same final netlists and DEF, signed them 
 (signoff-7 and signoff-s3) with the same figures, and `--release` passed on that build for both
 (runs/release-1.rst).
 
-Caveats of release 1.3:
+Caveats of release 1.4:
 
-- The base revision is not signed off. Its skew at SS is 76.8 ps against the design's margin of
-  76 ps (the specification allows 80 ps), so its own clock check fails at SS, and the miss stands in
-  signoff/pending.
-- Four mutants of the tracker lines that release 1.1 changed survive the bench (doc/verification.rst,
-  Release 1.1), with the cases that would catch them. Releases 1.2 and 1.3 added only the tests of
-  their admission fixes.
-- The power of the tracker's link-table read depends on how synthesis maps it: 0.99 mW in release
-  1.2 and 1.61 mW in release 1.3, for the same function. The RVT step in the finish stage leaves
-  0.52 mW (base) and 0.21 mW (strip) below the goals.
-- The worst hold slack is 5.4 ps at FF in the base revision and 8.5 ps in the strip. Flat timing at
+- Mutants of the tracker lines that release 1.1 changed survive the bench: in bench-14,
+  `gcu_tracker.v` line 177 and line 185 twice (doc/verification.rst, Release 1.1), with the cases
+  that would catch them. Releases 1.2 to 1.4 added only the tests of their admission fixes.
+- The power of the tracker's link-table read depends on how synthesis maps it, which the flow does
+  not control: release 1.3's mapping drew 1.61 mW against release 1.2's 0.99 mW for the same
+  function. Release 1.4 is 2.14 mW (base) and 1.39 mW (strip) below the goals.
+- The worst hold slack is 12.1 ps at FF in the base revision and 5.4 ps in the strip. Flat timing at
   the SM top can read hold inside a block a few picoseconds worse than the block alone does.
+- The free-entries check of `stall_uniform` runs at cost 1 only and follows this unit's decision
+  pipeline (doc/verification.rst, Checks).
 - The model of the admission protocol (doc/models.rst) defines a half's cost as the larger of its
   writes and its passes, while the RTL and the interface count its writes plus one when the leader
   has no bytes in it. The two differ where a follower makes two writes; what that means for the
@@ -185,8 +203,8 @@ Caveats of release 1.3:
 
 The RTL was frozen as of commit b319ed9, which set `WINDOW_LINES` to 8. It changed for power at
 commit 15ca444 (doc/plan.rst, Power), for two failing tests of the admission bound at commit
-fa583dd and for two more at commit 75f5fc1, and is frozen again as of 75f5fc1. A later RTL change
-needs a reason from a report, a review or a failing test.
+fa583dd, for two more at commit 75f5fc1 and for one more at commit 0b54974, and is frozen again as
+of 0b54974. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
