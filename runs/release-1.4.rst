@@ -163,8 +163,13 @@ controlled by the flow.
 Hand-off
 --------
 
-``signoff run signoff/gcu.toml -D variant=V --release``, each with a folder of its own, and the views
-are recorded below.
+``signoff run signoff/gcu.toml -D variant=V --release``, each with a folder of its own, passed for
+both revisions (29 base, 30 strip, with nothing open). ``make views`` wrote the hand-off views of
+both final databases from their sign-off parasitics, each corner in a session of its own, and
+``make liberty-check-all`` held all twelve models of each revision to the flat timing within
+0.5 ps. ``make liberty-check-bad`` refused its three moved arcs and no other on both
+(doc/integration.rst). The early models move the clock-to-output tables 15.1 to 41.1 ps earlier at
+SS in the base revision and 16.7 to 40.2 ps in the strip.
 
 Not done
 --------

@@ -152,3 +152,4 @@ signoff-15,05aeca9,sign-off,12.8,0.0,12.1,0,0,11694,48.67,26.76,"eco-17 with 165
 signoff-s10,05aeca9,sign-off,12.2,0.0,5.4,0,0,11684,53.62,26.71,"eco-s11 with 16508 RVT flops; SIGNOFF FAIL on the electrical check only: 15 pins over 0.32 ns of slew at SS on the output net of one RVT flop (worst place4066/A 0.3296 ns); own checks pass (insertion 286.9 ps, skew 55.0 ps at SS)"
 signoff-16,b1f513b,sign-off,12.8,0.0,12.1,0,0,11694,48.67,26.76,"eco-17 with 16528 RVT flops; SIGNOFF PASS with --record (28; goal 26.76 of at most 28.9 mW: clock 8.09, sequential 9.02, combinational 9.64); own checks pass (insertion 296.2 ps, skew 63.7 ps at SS); clock pin slew 49.0 ps; IR 1.20%; 1541 pins equal to release 1.0"
 signoff-s11,b1f513b,sign-off,12.2,0.0,5.4,0,0,11684,53.62,26.71,"eco-s11 with 16506 RVT flops; SIGNOFF PASS with --record (29; goal 26.71 of at most 28.1 mW: clock 7.87, sequential 9.07, combinational 9.77); own checks pass (insertion 286.9 ps, skew 55.0 ps at SS); clock pin slew 48.2 ps; IR 1.66%; pins equal to release 1.0 and 0 differences from the base revision"
+release-14,b1f513b,release,,,,,,,,,"eco-17 and eco-s11 with RVT flops: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.5 ps for each revision; liberty-check-bad refuses its three arcs on both"
