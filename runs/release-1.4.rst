@@ -20,8 +20,8 @@ test ``stall_uniform`` (after ``bounds``) drives that case, and on 9-bit counts 
    BENCH FAIL at edge 505: stall_uniform: beat accepted with 2 of the 128 staging entries free,
    admission must stay shut while fewer than 5 are free (c = 1)
 
-The scoreboard then finds the 64 bytes at tile offset 8832 written twice and those at offset 640
-never written. Commit ``0b54974`` gives the counters 10 bits, and the test passes on seeds 1 to 10
+The scoreboard then reports the bytes from tile offset 8832 on as written twice, and the run ends
+with 73 failed checks, most of them past the bench's limit of printed messages. Commit ``0b54974`` gives the counters 10 bits, and the test passes on seeds 1 to 10
 at ``WINDOW_LINES`` 8 and 32. The other counters of the RTL were read for the same fault: each
 holds its largest value (queues, credits, pointers with a wrap bit, the barrier's byte counts and the
 row counts of 4095 rows). Bench-14, on the RTL of ``0b54974``: 12 of 12 runs, coverage 791 of 791
