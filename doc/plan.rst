@@ -174,7 +174,7 @@ estimated on M5, and the clock check on sign-off's extraction in signoff-2.
      - 110 ps
      - 106 ps
      - 101 ps
-     - ``BUFx16f`` at the pin, about 180 um of wire under a rule of twice the width and spacing,
+     - ``BUFx16f`` at the pin, about 180 um of wide wire,
        south along the east band and then west, and the tree builder's root buffer
    * - tree
      - 180 ps
@@ -222,8 +222,11 @@ The tree is built in these steps (``flow/cts.tcl``):
    they arrive with the gated flops.
 #. Leaves that arrive more than 40 ps before the 99th percentile of all leaves get ``BUFx4`` delay
    buffers, one for each 20 ps of the difference.
-#. The trunk net gets a non-default rule of twice the width and twice the spacing on M4 to M7. The
-   port's own net, 3 um long, keeps the default rule.
+#. The trunk net gets a non-default rule on M4 to M7: 120 nm wide on M4 and M5 and 160 nm on M6
+   and M7, the first wide width in the kit's width table and five times the minimum, at 72 nm of
+   spacing. The kit forbids widths that are even multiples of the minimum (M4.W.3 to M7.W.3), which
+   the trunk's earlier rule of twice the width broke. The port's own net, 3 um long, keeps the
+   default rule.
 #. The scan chains keep their flops but visit them leaf by leaf, so that most scan links lie within
    one leaf and need no hold buffer.
 

@@ -595,10 +595,12 @@ balance_leaves 40 20 BUFx4_ASAP7_75t_L
 detailed_placement
 
 # trunk rule
-# The trunk nets get twice the width and twice the spacing. The port's own net keeps the default
-# rule, since a wide wire at the pin broke the M5 rules there.
-create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The trunk nets get the first wide width of the kit's width table, five times the minimum, with
+# the wide-wire spacing. Widths that are even multiples of the minimum break M4.W.3 to M7.W.3, as
+# the first trunks at twice the width did. The port's own net keeps the default rule, since a wide
+# wire at the pin broke the M5 rules there.
+create_ndr -name clock_trunk -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} \
+  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 foreach trunk_net [concat [lrange $trunk 1 end] [list $root_net]] {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
