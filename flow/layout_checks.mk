@@ -38,7 +38,7 @@ make_bad = $(CHECK_ENV) SOURCE_DB=$(abspath $(2)) BAD_DB=$(3) \
   $(CHECK_OPENROAD) $(GCU_ROOT)/tests/cases/$(1) > $(3:.odb=.log) 2>&1 || { echo "$(1) failed, see $(3:.odb=.log)"; exit 1; }
 
 .PHONY: clock-check clock-check-bad utilization-check utilization-check-bad slvt-check slvt-check-bad \
-  pin-compare pin-compare-bad pin-release-compare pin-release-compare-bad
+  pin-compare pin-compare-bad pin-release-compare pin-release-compare-bad layout-rules layout-rules-bad
 
 clock-check: $(CHECK_SCRIPTS)/clock_check.tcl
 	@mkdir -p $(CHECK_DIR)
@@ -126,3 +126,24 @@ pin-release-compare-bad: $(CHECK_SCRIPTS)/pin_list.tcl $(PIN_RELEASE_LIST) $(GCU
 	    ! grep -q "^FAIL pins-$(PIN_RELEASE): 1 of [0-9]* pins differ" $(CHECK_DIR)/pin_moved_one_check.log; then \
 	  echo "the release pin comparison did not find the moved pin alone"; exit 1; fi
 	@echo "the release pin comparison refused the moved pin"
+
+# line-end spacing on M1 to M3 and wire widths on M4 to M7, on the whole die
+GDS ?= $(STAGE_DIR)/final.gds
+LAYOUT_RULES = timeout 2h klayout -b -r $(CHECK_SCRIPTS)/layout_rules.drc -rd verdict=1 -rd threads=$(THREADS)
+
+layout-rules: $(CHECK_SCRIPTS)/layout_rules.drc
+	@mkdir -p $(CHECK_DIR)
+	@$(call session,$(CHECK_DIR)/layout_rules.log,$(LAYOUT_RULES) -rd input=$(abspath $(GDS)) \
+	  -rd report=$(CHECK_DIR)/layout_rules.lyrdb); exit $$status
+
+# an M4 wire 48 nm tall, an M5 wire 48 nm wide and an M2 line end 20 nm from a side must fail,
+# and their legal twins must not
+layout-rules-bad: $(CHECK_SCRIPTS)/layout_rules.drc $(GCU_ROOT)/tests/cases/layout_rules_bad.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) $(GCU_ROOT)/tests/cases/layout_rules_bad.py $(CHECKS_DIR)/layout_rules_bad.gds
+	@$(call session,$(CHECKS_DIR)/layout_rules_bad.log,$(LAYOUT_RULES) -rd input=$(CHECKS_DIR)/layout_rules_bad.gds \
+	  -rd report=$(CHECKS_DIR)/layout_rules_bad.lyrdb); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL layout rules on layout_rules_bad.gds: M1.S.3 0, M2.S.2 1, M2.S.3 0, M2.S.4 0, M2.S.5 0, M3.S.3 0, M3.S.4 0, M3.S.5 0, M4.W.3 1, M5.W.3 1, M6.W.3 0, M7.W.3 0; stock classes M1.S.2 0, M1.S.4 0, M1.S.5 0, M3.S.2 0$$" \
+	    $(CHECKS_DIR)/layout_rules_bad.log; then \
+	  echo "the layout rules did not find exactly the three faults"; exit 1; fi
+	@echo "the layout rules refused the three faults and passed their twins"
