@@ -54,7 +54,7 @@
       "+test=random +seed=2",
       "+test=bounds +then=stall_uniform",
       "+test=merge",
-      "+test=close_race",
+      "+test=close_race +then=stall_merge",
       "+test=split_stall +then=stall_fill",
       "+test=config +then=stall_wrap",
       "+test=index +then=stall_drain",

@@ -2771,6 +2771,170 @@ module gcu_tb;
     check_all(what);
   endtask
 
+  // staging entries found free by each beat checked, by edge
+  int free_entries [longint];
+
+  // The check of stall_uniform at any cost, once every write is known. A beat taken at edge 0 with
+  // a write stalled at edge -2 must have found 3c + 2 of the 128 staging entries free, with c at
+  // least the writes of this beat and of the beat at edge -1. Three of the words taken may be past
+  // the buffer, in its read register and the write port's two registers. A half fetched twice
+  // counts as one write, since its writes cannot be told apart.
+  function automatic void check_free_entries(string what, longint from);
+    int span;
+    int made [];
+    int sent [];
+    int words [];
+    bit accepted [];
+    longint beat;
+    int taken;
+    int cost;
+    int spare;
+    int least;
+    int checked;
+    int heavy;
+    span = int'(cycle - from) + 1;
+    made = new[span];
+    sent = new[span];
+    words = new[span];
+    accepted = new[span];
+    foreach (beat_times[key])
+      foreach (beat_times[key][i])
+        if (beat_times[key][i] >= from && beat_times[key][i] < from + span)
+          accepted[beat_times[key][i] - from] = 1'b1;
+    foreach (port_write_edges[w]) begin
+      beat = write_beat(w);
+      if (beat < from || port_write_edges[w] >= from + span)
+        continue;
+      made[beat - from]++;
+      sent[port_write_edges[w] - from]++;
+      if (beat_times[port_write_keys[w]].size() == 1)
+        words[beat - from]++;
+    end
+
+    // writes of the beats up to each edge, and writes transferred by it
+    for (int k = 1; k < span; k++) begin
+      made[k] += made[k - 1];
+      sent[k] += sent[k - 1];
+    end
+
+    free_entries.delete();
+    least = 128;
+    checked = 0;
+    heavy = 0;
+    for (int k = 3; k < span; k++) begin
+      if (!accepted[k] || stall_edges(from + k - 2, from + k - 2) == 0)
+        continue;
+      taken = made[k - 3] - sent[k - 2] - 3;
+      cost = words[k] > 1 ? words[k] : 1;
+      if (accepted[k - 1] && words[k - 1] > cost)
+        cost = words[k - 1];
+      spare = 128 - taken - (3 * cost + 2);
+      free_entries[from + k] = 128 - taken;
+      checked++;
+      if (cost > 1)
+        heavy++;
+      if (spare < least)
+        least = spare;
+      if (spare < 0)
+        fail($sformatf("%s: beat accepted with %0d of the 128 staging entries free at edge %0d, admission must stay shut while fewer than %0d are free (c = %0d)",
+                       what, 128 - taken, from + k, 3 * cost + 2, cost));
+    end
+    $display("%s: %0d beats accepted with a write stalled two edges before, %0d of them at c above 1, at least %0d entries to spare",
+             what, checked, heavy, least);
+  endfunction
+
+  // half 0 of each line with a follower
+  longint unsigned merge_keys [$];
+
+  // Two 32-byte rows in half 0 of each line, each spanning two tile words, over `lines` lines in
+  // turn, behind `words` words of aligned rows that the staging buffer holds through a write stall.
+  // The first line's beat then meets tight free space while its follower, `lines` rows behind the
+  // leader, is still to merge and raise the half from two writes to four.
+  task automatic merge_stall_case(string what, int lines, int words);
+    fields_t f;
+    int unsigned values [$];
+    int unsigned picked [$];
+    longint accepted;
+    longint requests;
+    longint limit;
+    limit = cycle + 4000;
+    u_smem.write_hold_low = 1'b1;
+    accepted = beats_accepted;
+    distinct_list(words / 2, 100000, values);
+    f = plain(words / 2, 8, 128);
+    void'(place(f, values, 0));
+    send(f);
+    while (beats_accepted - accepted < words)
+      tick(what, limit);
+
+    distinct_list(lines, 100000, picked);
+    values.delete();
+    for (int row = 0; row < 2; row++)
+      foreach (picked[k])
+        values.push_back(4 * picked[k] + row);
+    f = plain(values.size(), 2, 32);
+    f.pitch = 64;
+    foreach (picked[k])
+      merge_keys.push_back(((f.src_base >> 7) + picked[k]) << 1);
+    requests = requests_sent;
+    void'(place(f, values, 48));
+    send(f);
+    while (requests_sent == requests)
+      tick(what, limit);
+
+    // the stall ends well after the first beats are decided
+    repeat (40)
+      tick(what, limit);
+    u_smem.write_hold_low = 1'b0;
+    while (!idle())
+      tick(what, limit);
+  endtask
+
+  // At each L1 latency from 1 to 4 and for 4 to 8 lines in turn, the buffered words step through
+  // the admission limit. Unless the merge is held back, some first beat is then admitted with
+  // fewer than the 14 entries free that its half needs once the follower has raised it to 4 writes.
+  task automatic test_stall_merge();
+    string what;
+    longint start;
+    longint first;
+    int fewest;
+    int twice;
+    fewest = 128;
+    twice = 0;
+    for (int latency = 1; latency <= 4; latency++)
+      for (int lines = 4; lines <= 8; lines++) begin
+        what = $sformatf("stall_merge, latency %0d, %0d lines in turn", latency, lines);
+        calm();
+        u_l1.latency_min = latency;
+        u_l1.latency_max = latency;
+        port_write_edges.delete();
+        port_write_keys.delete();
+        merge_keys.delete();
+        start = cycle;
+        for (int words = 114; words <= 124; words += 2)
+          merge_stall_case(what, lines, words);
+        check_free_entries(what, start);
+
+        // first beats of the merged halves, and lines requested again for a held merge
+        foreach (merge_keys[k]) begin
+          if (!beat_times.exists(merge_keys[k]))
+            continue;
+          first = beat_times[merge_keys[k]][0];
+          if (free_entries.exists(first) && free_entries[first] < fewest)
+            fewest = free_entries[first];
+          if (beat_times[merge_keys[k]].size() > 1)
+            twice++;
+        end
+        check_all(what);
+        restart();
+      end
+    $display("stall_merge: first beats of lines with a follower admitted with as few as %0d staging entries free, %0d lines requested again",
+             fewest, twice);
+    if (fewest >= 14)
+      fail($sformatf("stall_merge: bench stimulus: no first beat of a line with a follower was admitted with fewer than 14 staging entries free, at least %0d were",
+                     fewest));
+  endtask
+
   initial begin
     int seed;
     rst_n = 1'b0;
@@ -2857,6 +3021,7 @@ module gcu_tb;
       "stall_wrap": test_stall_wrap();
       "stall_drain": test_stall_drain();
       "stall_uniform": test_stall_uniform();
+      "stall_merge": test_stall_merge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -13,6 +13,7 @@ cases=(
   "finish_wrap|build|rtl/gcu_return.v|414|finish <= finish_step < finish_cap ? finish_step : finish_cap;|finish <= finish_step;|stall_wrap|8-cycle rule: write to word"
   "finish_drain|build|rtl/gcu_return.v|414|finish <= finish_step < finish_cap ? finish_step : finish_cap;|finish <= finish_step;|stall_drain|stall_drain, stall of [0-9]* cycles: the write port idled for [0-9]* edges in a row"
   "count_wrap|build|rtl/gcu_return.v|330|reg [9:0] outstanding [1:5];|reg [8:0] outstanding [1:5];|stall_uniform|stall_uniform: beat accepted with [0-9]* of the 128 staging entries free"
+  "entry_age|build|rtl/gcu_coalescer.v|373|if (entry_age[i] != 2'd3)|if (entry_age[i] == 2'd3)|stall_merge|stall_merge, latency [0-9]*, [0-9]* lines in turn: beat accepted with [0-9]* of the 128 staging entries free"
   "depth_range|read|rtl/gcu.v|2|parameter WINDOW_LINES = 8|parameter WINDOW_LINES = 40|merge|WINDOW_LINES of rtl/gcu.v read as 40, outside 8 to 32"
   "depth_mismatch|read|rtl/gcu.v|2|parameter WINDOW_LINES = 8|parameter WINDOW_LINES = 9|merge|window edge: line .* requested 2 times, expected 1"
 )
