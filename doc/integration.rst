@@ -108,9 +108,9 @@ difference between the early and the late arrival at that output. The arrivals a
 flat database with its parasitics and without derates, as the model writer sees it. The writer
 builds each table as the output driver's delay at each load plus a fixed delay, so the moved table
 keeps its dependence on the load. Apart from these tables and its library name, the early model is
-the late one. On the base revision's eco-17 database the tables move 15.1 to 41.1 ps earlier at SS,
-10.9 to 28.3 ps at TT and 8.8 to 22.5 ps at FF, in both modes, and on the strip's eco-s11 database
-16.7 to 40.2, 12.7 to 28.5 and 10.2 to 23.3 ps.
+the late one. On the base revision's eco-18 database the tables move 14.9 to 41.3 ps earlier at SS,
+11.0 to 28.6 ps at TT and 8.8 to 22.8 ps at FF, in both modes, and on the strip's eco-s12 database
+16.1 to 40.1, 13.1 to 28.6 and 10.5 to 23.4 ps.
 
 The top reads both models of a corner into that corner, the late one for setup checks and late
 arrivals and the early one for hold checks and early arrivals. For the functional mode at SS:
@@ -127,7 +127,7 @@ The functional models have no arcs of ``scan_en``, which the functional constrai
 shift models are written from the shift constraints with the 10 ns clock, in which ``scan_en`` is a
 timed input, so they add its setup and hold constraints and are otherwise the functional models.
 ``scan_en`` reaches the ``SE`` pin of every scan flop through a buffer tree, so its setup
-constraint is large, 1,608 ps at SS on the eco-17 database and 1,709 ps on the eco-s11 database. ``rst_n`` has a setup arc from its
+constraint is large, 1,608 ps at SS on the eco-18 database and 1,751 ps on the eco-s12 database. ``rst_n`` has a setup arc from its
 maximum delay, which ignores the clock latency, and the check below leaves it out.
 
 ``write_timing_model`` ignores the derates of the constraints, so the models hold the corner's timing
@@ -159,14 +159,14 @@ the models'.
 constraint of ``cmd_valid`` in the late copy, and the hold constraint of ``bar_ready`` and the
 rising early clock-to-output of ``cmd_credit`` in the early copy, each by 25 ps. Each arc is moved in
 the model that the top reads it from. The check must refuse those three arcs and no other. On the
-eco-17 database in the functional mode at SS it gave::
+eco-18 database in the functional mode at SS it gave::
 
-   FAIL liberty func SS: bar_ready hold rise: slack -160.0 ps with the model, -135.0 ps flat
-   FAIL liberty func SS: cmd_valid setup rise: slack 1007.3 ps with the model, 1032.3 ps flat
-   FAIL liberty func SS: cmd_credit early rise: slack 383.3 ps with the model, 358.6 ps flat
+   FAIL liberty func SS: bar_ready hold rise: slack -161.3 ps with the model, -136.3 ps flat
+   FAIL liberty func SS: cmd_valid setup rise: slack 1005.6 ps with the model, 1030.6 ps flat
+   FAIL liberty func SS: cmd_credit early rise: slack 383.6 ps with the model, 358.9 ps flat
    the Liberty check refused the moved arcs
 
-It refused the same three arcs, and no other, on the eco-s11 database.
+It refused the same three arcs, and no other, on the eco-s12 database.
 
 In the tables below, the late difference is the largest of the setup and late clock-to-output
 arcs, which the top takes from the late model, and the early difference the largest of the hold
@@ -174,7 +174,7 @@ and early clock-to-output arcs, taken from the early model. A positive differenc
 above the flat one. ``scan_en`` has no path in the functional mode, so that mode has four arcs
 fewer.
 
-.. list-table:: Liberty check of the base revision: eco-17 database with the signoff-16 parasitics
+.. list-table:: Liberty check of the base revision: eco-18 database with the signoff-17 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -190,7 +190,7 @@ fewer.
      - 228
      - 0.4 (``l1_req_tag[0]``)
      - -0.4 (``l1_req_tag[0]``)
-     - 15.4 to 29.5
+     - 15.4 to 29.6
      - pass
    * - func
      - TT
@@ -204,33 +204,33 @@ fewer.
      - 228
      - 0.4 (``l1_req_tag[0]``)
      - -0.4 (``l1_req_tag[0]``)
-     - 10.5 to 18.8
+     - 10.6 to 18.9
      - pass
    * - shift
      - SS
      - 232
      - 0.4 (``l1_req_tag[0]``)
      - -0.4 (``l1_req_tag[0]``)
-     - 14.5 to 106.8
+     - 15.4 to 106.7
      - pass
    * - shift
      - TT
      - 232
      - 0.4 (``l1_req_tag[0]``)
      - -0.3 (``l1_req_tag[0]``)
-     - 11.8 to 90.9
+     - 12.3 to 90.7
      - pass
    * - shift
      - FF
      - 232
      - 0.4 (``l1_req_tag[0]``)
      - -0.4 (``l1_req_tag[0]``)
-     - 10.4 to 82.8
+     - 10.6 to 82.5
      - pass
 
-On the eco-17 database, ``make liberty-check-bad`` refused the same three arcs and no other.
+On the eco-18 database, ``make liberty-check-bad`` refused the same three arcs and no other.
 
-.. list-table:: Liberty check of the strip revision: eco-s11 database with the signoff-s11 parasitics
+.. list-table:: Liberty check of the strip revision: eco-s12 database with the signoff-s12 parasitics
    :header-rows: 1
    :widths: 10 10 10 22 22 16 10
 
@@ -246,42 +246,42 @@ On the eco-17 database, ``make liberty-check-bad`` refused the same three arcs a
      - 228
      - 0.5 (``smem_wr_be[63]``)
      - -0.5 (``smem_wr_be[63]``)
-     - 13.6 to 29.8
+     - 13.6 to 29.3
      - pass
    * - func
      - TT
      - 228
      - 0.5 (``smem_wr_be[63]``)
      - -0.5 (``smem_wr_be[63]``)
-     - 10.9 to 23.3
+     - 10.9 to 22.8
      - pass
    * - func
      - FF
      - 228
      - 0.5 (``smem_wr_be[63]``)
      - -0.5 (``smem_wr_be[63]``)
-     - 9.6 to 19.7
+     - 9.6 to 19.2
      - pass
    * - shift
      - SS
      - 232
      - 0.5 (``smem_wr_be[63]``)
      - -0.5 (``smem_wr_be[63]``)
-     - 13.6 to 113.4
+     - 13.6 to 116.6
      - pass
    * - shift
      - TT
      - 232
      - 0.5 (``smem_wr_be[63]``)
      - -0.5 (``smem_wr_be[63]``)
-     - 10.9 to 97.6
+     - 10.9 to 99.0
      - pass
    * - shift
      - FF
      - 232
      - 0.5 (``smem_wr_be[63]``)
      - -0.5 (``smem_wr_be[63]``)
-     - 8.6 to 89.6
+     - 8.9 to 91.1
      - pass
 
 In the shift mode the derated gap above 32 ps is that of the setup of ``scan_en``, whose long
@@ -340,17 +340,17 @@ revision's final database, and ``make pin-compare`` holds every pin to the base 
      - 215.312 um
      - 215.312 um
    * - final database and its sign-off
-     - eco-17, signoff-16
-     - eco-s11, signoff-s11
+     - eco-18, signoff-17
+     - eco-s12, signoff-s12
    * - insertion delay at SS, TT and FF (own clock check, sign-off parasitics)
-     - 296.2, 230.7 and 202.5 ps
-     - 286.9, 229.8 and 202.6 ps
+     - 296.1, 230.4 and 202.2 ps
+     - 286.4, 230.4 and 202.3 ps
    * - skew at SS, TT and FF, register files' clock pins included
-     - 63.7, 45.9 and 42.2 ps
-     - 55.0, 44.7 and 45.3 ps
+     - 63.9, 46.2 and 42.4 ps
+     - 56.1, 46.8 and 45.3 ps
    * - static IR drop on the worse rail (sign-off command), share of the 2% limit
      - 1.20% (8.4 mV), 60%
-     - 1.66% (11.6 mV), 83%
+     - 1.67% (11.7 mV), 84%
    * - scan chains
      - 32, of 518 or 519 flops each
      - 32, of 518 or 519 flops each

@@ -153,3 +153,17 @@ signoff-s10,05aeca9,sign-off,12.2,0.0,5.4,0,0,11684,53.62,26.71,"eco-s11 with 16
 signoff-16,b1f513b,sign-off,12.8,0.0,12.1,0,0,11694,48.67,26.76,"eco-17 with 16528 RVT flops; SIGNOFF PASS with --record (28; goal 26.76 of at most 28.9 mW: clock 8.09, sequential 9.02, combinational 9.64); own checks pass (insertion 296.2 ps, skew 63.7 ps at SS); clock pin slew 49.0 ps; IR 1.20%; 1541 pins equal to release 1.0"
 signoff-s11,b1f513b,sign-off,12.2,0.0,5.4,0,0,11684,53.62,26.71,"eco-s11 with 16506 RVT flops; SIGNOFF PASS with --record (29; goal 26.71 of at most 28.1 mW: clock 7.87, sequential 9.07, combinational 9.77); own checks pass (insertion 286.9 ps, skew 55.0 ps at SS); clock pin slew 48.2 ps; IR 1.66%; pins equal to release 1.0 and 0 differences from the base revision"
 release-14,b1f513b,release,,,,,,,,,"eco-17 and eco-s11 with RVT flops: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.5 ps for each revision; liberty-check-bad refuses its three arcs on both"
+bench-15,5517e2b,bench,,,,,,,,,"stall_merge after close_race (followers raising a half from two writes to four under a write stall, free entries checked at any cost): 12 of 12 runs; coverage 791 of 791 lines and 440 of 440 branches; mutants 28 of 30 (2 others proved equivalent) and 18 of 20 control"
+synth-9,6fb4db9,synthesis,,,,,,12791,,,"68828 cells, as synth-8 (RTL of 0b54974, empty build folder)"
+place-13,6fb4db9,placement,0.0,0.0,,,,,,,base; 73277 cells
+place-s8,6fb4db9,placement,1.5,0.0,,,,,,,strip; 72975 cells
+cts-e12,6fb4db9,clock tree,-76.0,-8875.9,5.0,,,,,,"base; trunk rule 120 nm on M4 and M5, 160 nm on M6 and M7; 804 copies; 382 gates sized; 3314 hold buffers; setup +5.2 to -75.9 ps in the hold repair"
+cts-s14,6fb4db9,clock tree,-12.5,-21.4,7.6,,,,,,"strip; trunk rule 120 nm on M4 and M5, 160 nm on M6 and M7; 832 copies; 457 gates sized; 2849 hold buffers; setup +5.5 to -14.2 ps in the hold repair"
+grt-10,6fb4db9,global route,14.5,0.0,9.7,0,,,,,base; after the repair at global route (-91.9 ps before it); 312 hold buffers
+grt-s8,6fb4db9,global route,15.2,0.0,9.4,0,,,,,strip; after the repair at global route (-31.5 ps before it); 503 hold buffers
+route-11,6fb4db9,detailed route,-0.3,-0.3,-10.6,,0,,,,base; 0 violations
+route-s8,6fb4db9,detailed route,-4.7,-7.8,-4.8,,0,,,,strip; 0 violations
+eco-18,6fb4db9,ECO,10.5,0.0,5.1,,0,,,,"base; three rounds; 98 gates upsized, 6 hold buffers and 7 scan enable delay cells in the first, one hold buffer in the second; no skew buffer (latest register clock 322.4 ps at SS)"
+eco-s12,6fb4db9,ECO,12.7,0.0,5.4,,0,,,,"strip; three rounds; 101 gates upsized, one copied, 10 hold buffers and 5 scan enable delay cells in the first, 2 hold buffers and 2 delay cells in the second; no skew buffer"
+signoff-17,6fb4db9,sign-off,10.5,0.0,12.2,0,0,11692,48.67,26.75,"eco-18 with 16518 RVT flops; SIGNOFF PASS with --record (28; goal 26.75 of at most 28.9 mW: clock 8.09, sequential 9.02, combinational 9.64); own checks pass (insertion 296.1 ps, skew 63.9 ps at SS; layout rules: no judged marker); clock pin slew 48.0 ps; IR 1.20%; 1541 pins equal to release 1.0"
+signoff-s12,6fb4db9,sign-off,12.4,0.0,5.1,0,0,11683,53.62,26.71,"eco-s12 with 16490 RVT flops; SIGNOFF PASS with --record (29; goal 26.71 of at most 28.1 mW: clock 7.87, sequential 9.07, combinational 9.78); own checks pass (insertion 286.4 ps, skew 56.1 ps at SS; layout rules: no judged marker); clock pin slew 47.8 ps; IR 1.67%; pins equal to release 1.0 and 0 differences from the base revision"

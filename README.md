@@ -6,49 +6,71 @@ has written to a transaction barrier. It is a flat ASAP7 block at 1.0 GHz with 1
 register-file macros and 68,828 cells after synthesis. The specification is in [doc/](doc/index.rst),
 starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
-![base revision, final database of eco-17](runs/base_final_small.png)
+![base revision, final database of eco-18](runs/base_final_small.png)
 
-Release 1.4 counts the outstanding halves of each cost in 10 bits, since the 256 tags hold 512
-halves of one cost and a 9-bit count read 0 there (doc/return_path.rst, Costs), and lays out both
-revisions again. Both are signed off: each passed the sign-off command, with the power goal of
-release 1.1, and every own check. The strip gives up a 13.446 um band on the east edge.
+Release 1.5 lays out both revisions again with the clock trunk's wires at a width that the kit
+allows, checks the design rules that the sign-off command's drc leaves unread on the whole die, and
+tests merges made after their beat's admission under a write stall. Both revisions are signed off:
+each passed the sign-off command, with the power goal of release 1.1, and every own check. One
+item stays open as a fault of the command: its drc reads only a sample of the die (Tools). The
+strip gives up a 13.446 um band on the east edge.
 
 ## Targets and results
 
-Base revision: final database of eco-17, signed off as signoff-16. Strip revision: final database
-of eco-s11, signed off as signoff-s11. Both come from the RTL of commit 0b54974 and the flow of
-commit b1f513b. The records are [runs/release-1.4.rst](runs/release-1.4.rst),
+Base revision: final database of eco-18, signed off as signoff-17. Strip revision: final database
+of eco-s12, signed off as signoff-s12. Both come from the RTL of commit 0b54974 and the flow of
+commit 6fb4db9. The records are [runs/release-1.5.rst](runs/release-1.5.rst),
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv).
 
 | target | required | base | strip |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +12.8 ps at SS, +107.3 ps at TT, +147.7 ps at FF | setup WNS +12.2 ps at SS, +100.8 ps at TT, +132.5 ps at FF |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +10.5 ps at SS, +128.0 ps at TT, +170.3 ps at FF | setup WNS +12.4 ps at SS, +98.3 ps at TT, +132.7 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC | in the SDC |
-| hold at SS, TT and FF | no violation | +29.4, +19.8 and +12.1 ps | +10.1, +13.0 and +5.4 ps |
-| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 26.76 mW (1.0: 36.11 mW, -25.9%) | 26.71 mW (1.0: 35.13 mW, -24.0%) |
-| insertion delay | at most 350 ps | 296.2 ps at SS, 230.7 ps at TT, 202.5 ps at FF | 286.9 ps at SS, 229.8 ps at TT, 202.6 ps at FF |
-| skew | at most 80 ps (design margin 76 ps) | 63.7 ps at SS, 45.9 ps at TT, 42.2 ps at FF | 55.0 ps at SS, 44.7 ps at TT, 45.3 ps at FF |
-| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 49.0 ps | 48.2 ps |
+| hold at SS, TT and FF | no violation | +16.0, +19.6 and +12.2 ps | +6.9, +6.9 and +5.1 ps |
+| power outside the register files | at most 28.9 mW (base), 28.1 mW (strip), 20% under release 1.0 | 26.75 mW (1.0: 36.11 mW, -25.9%) | 26.71 mW (1.0: 35.13 mW, -24.0%) |
+| insertion delay | at most 350 ps | 296.1 ps at SS, 230.4 ps at TT, 202.2 ps at FF | 286.4 ps at SS, 230.4 ps at TT, 202.3 ps at FF |
+| skew | at most 80 ps (design margin 76 ps) | 63.9 ps at SS, 46.2 ps at TT, 42.4 ps at FF | 56.1 ps at SS, 46.8 ps at TT, 45.3 ps at FF |
+| clock pin slew | ASAP7 at most 60 ps at TT (design margin 58 ps) | 48.0 ps | 47.8 ps |
 | slew | Liberty and SDC limits (0.32 ns) | no pin over | no pin over |
-| SLVT share | at most 32% of cells | 0.45% | 0.43% |
+| SLVT share | at most 32% of cells | 0.43% | 0.52% |
 | utilization | 49% base, 54% strip, within 0.5 points, final database | 48.67% | 53.62% |
 | outline | die 31,800 to 31,900 um2 (base), 28,870 to 28,950 um2 (strip) | 146.124 x 217.890 um, 31,839 um2 | 132.678 x 217.890 um, 28,909 um2 |
 | pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | 1541 pins equal to release 1.0; 0 differences from the base revision |
-| static IR drop | at most 2% per rail | 1.20% (8.4 mV) at 121.4 mW | 1.66% (11.6 mV) at 121.3 mW |
-| DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers | passed, 0 markers |
+| static IR drop | at most 2% per rail | 1.20% (8.4 mV) at 121.4 mW | 1.67% (11.7 mV) at 121.3 mW |
+| DRC, LVS, routing | no error beyond a stock block's, no marker | passed, 0 markers; own layout rules on the whole die: no judged marker | passed, 0 markers; own layout rules on the whole die: no judged marker |
 | scan, reset | 32 chains flushed, no unknown control output | passed | passed |
 | equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed | passed |
 | `gather4_cycles` | at most 8.0 | 8.0 | 8.0 |
 | bench runs | all pass, on RTL and netlists | 12 of 12, and 24 gate-level runs | 12 of 12, and 24 gate-level runs |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| cells | about 50,000 planned | 68,828 after synthesis, 72,487 after routing | 72,346 after routing |
+| cells | about 50,000 planned | 68,828 after synthesis, 72,475 after routing | 72,338 after routing |
 
 The hold figures are the worst at each corner in both modes, the shift mode timing `scan_en` as
 an input. The clock figures are those of the own clock check on the sign-off parasitics.
 `WINDOW_LINES` is 8, the value in its range of 8 to 32 that comes nearest the planned size. The
 design is still about 38% over the planned 50,000 cells, mostly in the tracker's per-tag link and
 cost tables.
+
+## Release 1.5
+
+Release 1.4's clock trunk was drawn at twice the minimum width on M4 to M7, which the kit forbids
+(M4.W.3), and the sign-off command's drc did not read the windows where it lay. The trunk now takes
+the kit's first wide width, five times the minimum (commit 6fb4db9), and the own check
+`make layout-rules` reads the wire widths on M4 to M7 and the line-end gaps on M1 to M3 on the whole
+die (commit 57cadb5). The bench's new test `stall_merge` fails when the coalescer never holds back a
+merge for admission (commit 5517e2b). Both revisions were built from an empty build folder with
+`make gds` for each side by side, and `make signoff-revision` signed them off as signoff-17 and
+signoff-s12, with no stage run again. `--release` and the hand-off views are recorded in
+runs/release-1.5.rst.
+
+| figure | base 1.4 | base 1.5 | strip 1.4 | strip 1.5 |
+|---|---|---|---|---|
+| setup WNS at SS | +12.8 ps | +10.5 ps | +12.2 ps | +12.4 ps |
+| hold WNS | +12.1 ps | +12.2 ps | +5.4 ps | +5.1 ps |
+| insertion and skew at SS | 296.2, 63.7 ps | 296.1, 63.9 ps | 286.9, 55.0 ps | 286.4, 56.1 ps |
+| power outside the register files | 26.76 mW | 26.75 mW | 26.71 mW | 26.71 mW |
+| M4 to M7 wires at an even multiple of the minimum width | the trunk | none | the trunk | none |
 
 ## Release 1.4
 
@@ -129,7 +151,8 @@ for both, the hand-off views were written again and every Liberty check passed
 
 Release 1.0 is signoff-7 and signoff-s3, release 1.1 signoff-11 and signoff-s5 (the strip not
 signed off), release 1.2 signoff-12 and signoff-s7, release 1.3 signoff-14 (the base not signed off) and signoff-s9, release 1.4 signoff-16 and
-signoff-s11.
+signoff-s11 (both with the trunk's even-multiple width, which the command did not read), release
+1.5 signoff-17 and signoff-s12.
 
 ## Release 1.1
 
@@ -175,15 +198,23 @@ e06bd65, rebuilt both revisions to the same final netlists and DEF, signed them 
 (signoff-7 and signoff-s3) with the same figures, and `--release` passed on that build for both
 (runs/release-1.rst).
 
-Caveats of release 1.4:
+Caveats of release 1.5:
 
-- Mutants of the tracker lines that release 1.1 changed survive the bench: in bench-14,
+- Mutants of the tracker lines that release 1.1 changed survive the bench: in bench-15,
   `gcu_tracker.v` line 177 and line 185 twice (doc/verification.rst, Release 1.1), with the cases
-  that would catch them. Releases 1.2 to 1.4 added only the tests of their admission fixes.
+  that would catch them. Releases 1.2 to 1.5 added only the tests of their admission faults.
+- The sign-off command's drc reads a sample of windows, so the deck's rules other than those of
+  `make layout-rules` are not judged on most of the die (signoff/pending). The line-end rules find
+  four classes that the stock router makes in any block, here about 32,000 markers a revision, which
+  the check counts and does not judge (runs/release-1.5.rst).
+- The free-entries check of `stall_merge` is loose in the cost it assumes, merges only into half 0,
+  and catches a merge made after admission only under a write stall. The run `bounds` then
+  `stall_uniform` fails its own stimulus check at seeds 5 and 6, which the sign-off bench does not
+  use (doc/verification.rst).
 - The power of the tracker's link-table read depends on how synthesis maps it, which the flow does
   not control: release 1.3's mapping drew 1.61 mW against release 1.2's 0.99 mW for the same
-  function. Release 1.4 is 2.14 mW (base) and 1.39 mW (strip) below the goals.
-- The worst hold slack is 12.1 ps at FF in the base revision and 5.4 ps in the strip. Flat timing at
+  function. Release 1.5 is 2.15 mW (base) and 1.39 mW (strip) below the goals.
+- The worst hold slack is 12.2 ps at FF in the base revision and 5.1 ps in the strip. Flat timing at
   the SM top can read hold inside a block a few picoseconds worse than the block alone does.
 - The free-entries check of `stall_uniform` runs at cost 1 only and follows this unit's decision
   pipeline (doc/verification.rst, Checks).
@@ -213,10 +244,18 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout as installed on the ASAP7
 Debian package `xvfb` for the layout pictures. `make model` also needs the
 Debian package `rumur`.
 
+The command's drc reads only sampled windows of a die this size, and its deck does not measure
+line-end gaps on M1 to M3 by the design rule manual's edge lengths. That item stays open in
+signoff/pending as a fault of the command. The own check `make layout-rules` stands in for it: it
+checks the line-end spacing on M1 to M3 and the wire widths on M4 to M7 on the whole die
+(doc/verification.rst, Checks on the layout). The deck's other rules are judged on the sampled
+windows only.
+
 ## Use
 
     make ci          # the test command: lock, design, bench, coverage and mutants, the flow to
-                     # placement, the floorplan check (and its failing case) and signoff --early
+                     # placement, the floorplan check (and its failing case), the layout rules'
+                     # failing case and signoff --early
     make synth       # synthesis at the slow corner
     make place       # floorplan, power grid, scan and placement (VARIANT=base or strip)
     make gds         # clock tree, routing, the final database (flops with slack in RVT) and GDS
@@ -224,6 +263,7 @@ Debian package `rumur`.
     make views       # hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
     make -j2 signoff # both revisions built to GDS side by side, then for each the sign-off
                      # command and the project's own checks, and the pin comparison
+    make layout-rules # line-end spacing on M1 to M3 and wire widths on M4 to M7, whole die
     make liberty-check-all # the late and early timing models of both modes at every corner
                            # against the flat timing; one of them with
                            # make liberty-check LIBERTY_CHECK_MODE=shift LIBERTY_CHECK_CORNER=FF
