@@ -64,7 +64,9 @@ therefore counted as a stock block's and not judged. The final layouts:
 
 The check was not run on a layout with release 1.4's trunk rule, since this build started with the
 new rule in place. The deck's other rules are still judged on the sampled windows only, which
-signoff/pending lists as a fault of the command.
+signoff/pending lists as a fault of the command. A run of the flow's whole deck on the strip's
+whole GDS was tried once as a review. It was stopped by the machine's memory limit at 18 GB after
+80 minutes, in the front-end rules (line 186 of 561 of the deck), and gave no result.
 
 The merge test
 --------------
@@ -183,3 +185,23 @@ passed), and every own check passed for both.
      - 1.20%
      - 1.66%
      - 1.67%
+
+Release and views
+-----------------
+
+``signoff run signoff/gcu.toml -D variant=V --release`` passed on both final databases (29 passed
+for the base revision, 30 for the strip), with the row of signoff/pending, whose key is the
+project's own, in place. The hand-off views were written again for both revisions, each corner in
+a session of its own. ``make liberty-check-all`` passed all twelve models of each revision, the
+largest difference 0.4 ps (base, ``l1_req_tag[0]``) and 0.5 ps (strip, ``smem_wr_be[63]``), and
+``make liberty-check-bad`` refused its three moved arcs and no other on both (doc/integration.rst).
+The early models move the clock-to-output tables 14.9 to 41.3 ps (base) and 16.1 to 40.1 ps
+(strip) earlier at SS.
+
+Not run or not checked
+----------------------
+
+* The flow's whole deck on the whole die (above).
+* ``make layout-rules`` on a release 1.4 layout.
+* The stall tests at seeds other than the sign-off bench's, beyond those listed in
+  doc/verification.rst.
