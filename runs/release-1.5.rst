@@ -62,8 +62,16 @@ therefore counted as a stock block's and not judged. The final layouts:
      - about 3.5 minutes
      - about 3.5 minutes
 
-The check was not run on a layout with release 1.4's trunk rule, since this build started with the
-new rule in place. The deck's other rules are still judged on the sampled windows only, which
+``tests/cases/trunk_even_width.tcl`` puts release 1.4's trunk rule back on the base revision's final
+database and routes the trunk again (about 20 minutes at 6 threads, 0 router violations). Streamed
+as the gds stage does, the layout fails the check on the trunk's wires near the root::
+
+   FAIL layout rules on trunk_even.gds: M1.S.3 0, M2.S.2 0, M2.S.3 0, M2.S.4 0, M2.S.5 0, M3.S.3 0,
+   M3.S.4 0, M3.S.5 0, M4.W.3 2, M5.W.3 1, M6.W.3 0, M7.W.3 0; stock classes M1.S.2 11591,
+   M1.S.4 10897, M1.S.5 5126, M3.S.2 4430
+
+The markers are M4 wires 48 nm tall at (68.385 to 70.692, 110.004 to 110.052) um and (70.644 to
+71.637, 109.332 to 109.380) um, and an M5 wire 48 nm wide between them. The deck's other rules are still judged on the sampled windows only, which
 signoff/pending lists as a fault of the command. A run of the flow's whole deck on the strip's
 whole GDS was tried once as a review. It was stopped by the machine's memory limit at 18 GB after
 80 minutes, in the front-end rules (line 186 of 561 of the deck), and gave no result.
@@ -202,6 +210,7 @@ Not run or not checked
 ----------------------
 
 * The flow's whole deck on the whole die (above).
-* ``make layout-rules`` on a release 1.4 layout.
+* ``make layout-rules`` on release 1.4's own layouts, which were not built again; the trunk case
+  above stands in for them.
 * The stall tests at seeds other than the sign-off bench's, beyond those listed in
   doc/verification.rst.
