@@ -23,7 +23,7 @@ bench:
 early: place
 	$(SIGNOFF) -D variant=$(VARIANT) --early build/gcu/$(VARIANT)/placed.odb
 
-ci: bench check-floorplan check-floorplan-bad layout-rules-bad early
+ci: bench check-floorplan check-floorplan-bad layout-rules-bad drc-windows-bad early
 
 # The whole sign-off: for each revision, the build to GDS with its ECO stage, the command, then
 # the project's own checks, each run even when an earlier one fails. The strip is also compared
@@ -31,7 +31,7 @@ ci: bench check-floorplan check-floorplan-bad layout-rules-bad early
 # With `make -j2 signoff` the revisions are built to GDS side by side (the stages share the
 # synthesis under a lock); the commands and checks then run one revision after the other. A build
 # that fails here is tried again, and reported, by its revision's sign-off.
-OWN_CHECKS = scan-flush reset-xcheck clock-check utilization-check slvt-check pin-release-compare layout-rules
+OWN_CHECKS = scan-flush reset-xcheck clock-check utilization-check slvt-check pin-release-compare layout-rules drc-windows
 SIGNOFF_VARIANTS = $(if $(filter command line,$(origin VARIANT)),$(VARIANT),base strip)
 signoff: $(addprefix signoff-build-,$(SIGNOFF_VARIANTS))
 	status=0; \

@@ -147,3 +147,34 @@ layout-rules-bad: $(CHECK_SCRIPTS)/layout_rules.drc $(GCU_ROOT)/tests/cases/layo
 	    $(CHECKS_DIR)/layout_rules_bad.log; then \
 	  echo "the layout rules did not find exactly the three faults"; exit 1; fi
 	@echo "the layout rules refused the three faults and passed their twins"
+
+# The sign-off command's drc reads a weighted draw of a fifth of this die's windows, and --seed
+# draws others. A draw is run again only when a file that its report read has changed, and the
+# check fails while a window is unread by every draw listed.
+DRC_SEEDS_base = default 1 2 6 21 29 20 36 7 14 11 24 35
+DRC_SEEDS_strip = default 27 21 37 23 40 9 14 8 33 5 20 32
+DRC_WINDOWS_DIR = $(GCU_ROOT)/build/drc-windows/$(VARIANT)
+
+.PHONY: drc-windows drc-windows-bad
+drc-windows: $(CHECK_SCRIPTS)/drc_windows.py
+	@mkdir -p $(DRC_WINDOWS_DIR) $(CHECK_DIR)
+	@status=0; for seed in $(DRC_SEEDS_$(VARIANT)); do \
+	  out=$(DRC_WINDOWS_DIR)/$$seed; \
+	  if $(PYTHON_EXE) $(CHECK_SCRIPTS)/drc_windows.py --fresh $$out; then echo "drc draw $$seed: up to date"; continue; fi; \
+	  $(SIGNOFF) -D variant=$(VARIANT) --only drc $$([ $$seed = default ] || echo --seed $$seed) -j $(THREADS) \
+	    --out $$out > $$out.log 2>&1; \
+	  echo "drc draw $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $$out.log | head -1)"; \
+	done; \
+	$(call session,$(CHECK_DIR)/drc_windows.log,$(PYTHON_EXE) $(CHECK_SCRIPTS)/drc_windows.py \
+	  build/gcu/$(VARIANT)/final.gds $(addprefix $(DRC_WINDOWS_DIR)/,$(DRC_SEEDS_$(VARIANT)))); exit $$status
+
+# two made-up draws on a die of six windows: one whose drc failed, and three windows unread
+drc-windows-bad: $(CHECK_SCRIPTS)/drc_windows.py $(GCU_ROOT)/tests/cases/drc_windows_bad.py
+	@rm -rf $(CHECKS_DIR)/drc_windows_bad; mkdir -p $(CHECKS_DIR)/drc_windows_bad
+	@$(PYTHON_EXE) $(GCU_ROOT)/tests/cases/drc_windows_bad.py $(CHECKS_DIR)/drc_windows_bad
+	@$(call session,$(CHECKS_DIR)/drc_windows_bad.log,$(PYTHON_EXE) $(CHECK_SCRIPTS)/drc_windows.py \
+	  $(CHECKS_DIR)/drc_windows_bad/die.gds $(CHECKS_DIR)/drc_windows_bad/a $(CHECKS_DIR)/drc_windows_bad/b); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL: $(CHECKS_DIR)/drc_windows_bad/b: drc fail$$" $(CHECKS_DIR)/drc_windows_bad.log \
+	  || ! grep -q "^FAIL: 3 windows unread: 2,0 0,1 1,1$$" $(CHECKS_DIR)/drc_windows_bad.log; then \
+	  echo "the window check did not refuse the failed draw and the three unread windows"; exit 1; fi
+	@echo "the window check refused the failed draw and the three unread windows"
