@@ -8,7 +8,8 @@ comes from the SM spine at the north end of the east edge.
 Hand-off views
 --------------
 
-Each revision is handed over as a signed-off database with these views, which ``make views`` builds
+Each revision is handed over as its final database with these views, and is signed off only when
+``make signoff`` passes for it (the README gives the state of each). ``make views`` builds them
 from the routed database (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``) into
 ``build/gcu/VARIANT/views``. A view is built again when the content of its inputs changes.
 

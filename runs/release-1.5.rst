@@ -71,8 +71,8 @@ as the gds stage does, the layout fails the check on the trunk's wires near the 
    M1.S.4 10897, M1.S.5 5126, M3.S.2 4430
 
 The markers are M4 wires 48 nm tall at (68.385 to 70.692, 110.004 to 110.052) um and (70.644 to
-71.637, 109.332 to 109.380) um, and an M5 wire 48 nm wide between them. The deck's other rules are still judged on the sampled windows only, which
-signoff/pending lists as a fault of the command. A run of the flow's whole deck on the strip's
+71.637, 109.332 to 109.380) um, and an M5 wire 48 nm wide between them. The deck's other rules were judged on the default draw's windows only.
+Further draws of the command on the same layouts are recorded in runs/drc-windows-1.rst. A run of the flow's whole deck on the strip's
 whole GDS was tried once as a review. It was stopped by the machine's memory limit at 18 GB after
 80 minutes, in the front-end rules (line 186 of 561 of the deck), and gave no result.
 
