@@ -151,8 +151,8 @@ layout-rules-bad: $(CHECK_SCRIPTS)/layout_rules.drc $(GCU_ROOT)/tests/cases/layo
 # The sign-off command's drc reads a weighted draw of a fifth of this die's windows, and --seed
 # draws others. A draw is run again only when a file that its report read has changed, and the
 # check fails while a window is unread by every draw listed.
-DRC_SEEDS_base = default 1 2 6 21 29 20 36 7 14 11 24 35
-DRC_SEEDS_strip = default 27 21 37 23 40 9 14 8 33 5 20 32
+DRC_SEEDS_base = default 1 2 6 21 29 20 36 7 14 11 24 35 45 86 41 71 72 4 5 10 31 75 76 92 118
+DRC_SEEDS_strip = default 27 21 37 23 40 9 14 8 33 5 20 32 43 53 45 96 1 2 41
 DRC_WINDOWS_DIR = $(GCU_ROOT)/build/drc-windows/$(VARIANT)
 
 .PHONY: drc-windows drc-windows-bad

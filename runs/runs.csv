@@ -168,5 +168,5 @@ eco-s12,6fb4db9,ECO,12.7,0.0,5.4,,0,,,,"strip; three rounds; 101 gates upsized, 
 signoff-17,6fb4db9,sign-off,10.5,0.0,12.2,0,0,11692,48.67,26.75,"eco-18 with 16518 RVT flops; SIGNOFF PASS with --record (28; goal 26.75 of at most 28.9 mW: clock 8.09, sequential 9.02, combinational 9.64); own checks pass (insertion 296.1 ps, skew 63.9 ps at SS; layout rules: no judged marker); clock pin slew 48.0 ps; IR 1.20%; 1541 pins equal to release 1.0"
 signoff-s12,6fb4db9,sign-off,12.4,0.0,5.1,0,0,11683,53.62,26.71,"eco-s12 with 16490 RVT flops; SIGNOFF PASS with --record (29; goal 26.71 of at most 28.1 mW: clock 7.87, sequential 9.07, combinational 9.78); own checks pass (insertion 286.4 ps, skew 56.1 ps at SS; layout rules: no judged marker); clock pin slew 47.8 ps; IR 1.67%; pins equal to release 1.0 and 0 differences from the base revision"
 release-15,a8af9e6,release,,,,,,,,,"eco-18 and eco-s12 with RVT flops: signoff --release PASS (29 base, 30 strip); views written again; liberty-check-all 12 of 12 within 0.4 ps (base) and 0.5 ps (strip); liberty-check-bad refuses its three arcs on both"
-drc-windows-1,e3980e8,sign-off drc,,,,,0,,,,"base; final GDS of eco-18 (flow 6fb4db9); the command's drc in 13 draws (default and seeds 1 2 6 21 29 20 36 7 14 11 24 35), each PASS with no marker beyond a stock block's; 303 of 330 windows read, 27 unread (make drc-windows FAIL)"
-drc-windows-s1,e3980e8,sign-off drc,,,,,0,,,,"strip; final GDS of eco-s12 (flow 6fb4db9); the command's drc in 13 draws (default and seeds 27 21 37 23 40 9 14 8 33 5 20 32), each PASS with no marker beyond a stock block's; 292 of 308 windows read, 16 unread (make drc-windows FAIL)"
+drc-windows-1,e3980e8,sign-off drc,,,,,0,,,,"base; final GDS of eco-18 (flow 6fb4db9); the command's drc in 26 draws (default and seeds 1 2 6 21 29 20 36 7 14 11 24 35 45 86 41 71 72 4 5 10 31 75 76 92 118), each PASS with no marker beyond a stock block's; 324 of 330 windows read, 6 unread (make drc-windows FAIL)"
+drc-windows-s1,e3980e8,sign-off drc,,,,,0,,,,"strip; final GDS of eco-s12 (flow 6fb4db9); the command's drc in 20 draws (default and seeds 27 21 37 23 40 9 14 8 33 5 20 32 43 53 45 96 1 2 41), each PASS with no marker beyond a stock block's; 306 of 308 windows read, 2 unread (make drc-windows FAIL)"

@@ -10,20 +10,21 @@ starting with the [plan](doc/plan.rst) and the [interface](doc/interface.rst).
 
 Release 1.5 lays out both revisions again with the clock trunk's wires at a width that the kit
 allows, checks the line-end gaps that the sign-off command's deck does not measure and the wide
-wires' widths on the whole die, and tests merges made after their beat's admission under a write stall. The strip
-gives up a 13.446 um band on the east edge.
+wires' widths on the whole die, and tests merges made after their beat's admission under a write
+stall. The strip gives up a 13.446 um band on the east edge.
 
 Neither revision is signed off. Each passed the sign-off command (signoff-17, signoff-s12), with
 the power goal of release 1.1, and every own check but `drc-windows`. The command's drc reads a
-weighted draw of a fifth of the die's windows of 10 um. Over 13 draws each, the deck has read 303 of
-the base die's 330 windows and 292 of the strip's 308, with no marker beyond a stock block's, and
-27 and 16 windows are unread, most of them partly over the register files (drc-windows-1,
-drc-windows-s1). signoff/pending lists them as a fault of the command (Tools).
+weighted draw of a fifth of the die's windows of 10 um. Over 26 draws (base) and 20 (strip), the
+deck has read 324 of the base die's 330 windows and 306 of the strip's 308, with no marker beyond a
+stock block's. The 6 and 2 windows left unread, over a register file or in the base revision's
+east band of filler cells, were in none of some 140 draws looked at for each revision
+(drc-windows-1, drc-windows-s1). signoff/pending lists them as a fault of the command (Tools).
 
 ## Targets and results
 
 Base revision: final database of eco-18, passed by signoff-17. Strip revision: final database of
-eco-s12, passed by signoff-s12. Neither is signed off while 27 and 16 of their windows are unread
+eco-s12, passed by signoff-s12. Neither is signed off while 6 and 2 of their windows are unread
 by the command's drc. Both come from the RTL of commit 0b54974 and the flow of
 commit 6fb4db9. The records are [runs/release-1.5.rst](runs/release-1.5.rst),
 [runs/drc-windows-1.rst](runs/drc-windows-1.rst), [runs/runs.csv](runs/runs.csv) and
@@ -44,7 +45,7 @@ commit 6fb4db9. The records are [runs/release-1.5.rst](runs/release-1.5.rst),
 | outline | die 31,800 to 31,900 um2 (base), 28,870 to 28,950 um2 (strip) | 146.124 x 217.890 um, 31,839 um2 | 132.678 x 217.890 um, 28,909 um2 |
 | pins | every pin as in release 1.0; the strip's west, north and south pins as the base's | 1541 pins equal to release 1.0 | 1541 pins equal to release 1.0; 0 differences from the base revision |
 | static IR drop | at most 2% per rail | 1.20% (8.4 mV) at 121.4 mW | 1.67% (11.7 mV) at 121.3 mW |
-| DRC, LVS, routing | no error beyond a stock block's, no marker | LVS and routing passed; DRC 0 markers on the 303 of 330 windows read in 13 draws, 27 unread (not met); own layout rules on the whole die: no judged marker | LVS and routing passed; DRC 0 markers on the 292 of 308 windows read in 13 draws, 16 unread (not met); own layout rules on the whole die: no judged marker |
+| DRC, LVS, routing | no error beyond a stock block's, no marker | LVS and routing passed; DRC 0 markers on the 324 of 330 windows read in 26 draws, 6 unread (not met); own layout rules on the whole die: no judged marker | LVS and routing passed; DRC 0 markers on the 306 of 308 windows read in 20 draws, 2 unread (not met); own layout rules on the whole die: no judged marker |
 | scan, reset | 32 chains flushed, no unknown control output | passed | passed |
 | equivalence, rtl | final netlist equal to the synthesized one and to the RTL | passed | passed |
 | `gather4_cycles` | at most 8.0 | 8.0 | 8.0 |
@@ -70,8 +71,8 @@ merge for admission (commit 5517e2b). Both revisions were built from an empty bu
 `make gds` for each side by side, and `make signoff-revision` ran the command and the own checks on
 them as signoff-17 and signoff-s12, which passed, with no stage run again. `--release` and the
 hand-off views are recorded in runs/release-1.5.rst. The command's drc then read the same final
-GDS files in 12 more draws each (runs/drc-windows-1.rst), which found no marker and left 27 and 16
-windows unread. `make drc-windows` is now one of the own checks, and fails on them.
+GDS files in 25 (base) and 19 (strip) more draws (runs/drc-windows-1.rst), which found no marker
+and left 6 and 2 windows unread. `make drc-windows` is now one of the own checks, and fails on them.
 
 | figure | base 1.4 | base 1.5 | strip 1.4 | strip 1.5 |
 |---|---|---|---|---|
@@ -213,8 +214,8 @@ Caveats of release 1.5:
 - Mutants of the tracker lines that release 1.1 changed survive the bench: in bench-15,
   `gcu_tracker.v` line 177 and line 185 twice (doc/verification.rst, Release 1.1), with the cases
   that would catch them. Releases 1.2 to 1.5 added only the tests of their admission faults.
-- The deck's rules other than those of `make layout-rules` are not judged on 27 windows of the
-  base revision and 16 of the strip, which no draw of the command's drc has read (signoff/pending,
+- The deck's rules other than those of `make layout-rules` are not judged on 6 windows of the
+  base revision and 2 of the strip, which no draw of the command's drc has read (signoff/pending,
   runs/drc-windows-1.rst). The line-end rules find four classes that the stock router makes in any
   block, here about 32,000 markers a revision, which the check counts and does not judge
   (runs/release-1.5.rst).
@@ -258,7 +259,7 @@ Debian package `rumur`.
 Two items stay open in signoff/pending as faults of the command, and own checks stand in for them
 (doc/verification.rst, Checks on the layout). The command's drc reads a weighted draw of a fifth
 of the windows of a die this size. `make drc-windows` runs the command's drc with each seed listed
-in flow/layout_checks.mk, maps the windows read, and fails while any is unread, as 27 (base) and 16
+in flow/layout_checks.mk, maps the windows read, and fails while any is unread, as 6 (base) and 2
 (strip) are. The deck also does not measure line-end gaps on M1 to M3 by the design rule manual's
 edge lengths. `make layout-rules` checks them, with the wire widths on M4 to M7, on the whole die.
 
@@ -276,7 +277,7 @@ edge lengths. `make layout-rules` checks them, with the wire widths on M4 to M7,
                      # command and the project's own checks, and the pin comparison
     make layout-rules # line-end spacing on M1 to M3 and wire widths on M4 to M7, whole die
     make drc-windows # the command's drc over the listed seeds, and the windows left unread
-                     # (about 8 minutes a draw at 7 threads, 13 draws a revision)
+                     # (about 4 minutes a draw at 14 threads, 26 draws base, 20 strip)
     make liberty-check-all # the late and early timing models of both modes at every corner
                            # against the flat timing; one of them with
                            # make liberty-check LIBERTY_CHECK_MODE=shift LIBERTY_CHECK_CORNER=FF
